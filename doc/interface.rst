@@ -1,0 +1,480 @@
+Mancos-TSE interface
+====================
+
+Mancos-TSE is seen from outside through five port groups and one APB3 register block.
+This document gives every port and register, and the outcome wherever two requests can
+meet on one resource. The trace format, the clocking and the internal units are in the
+design plan (``doc/plan.rst``).
+
+Conventions
+-----------
+
+All buses are little-endian: byte *i* of a bus sits in bits ``[8i+7:8i]``. A transfer on a
+valid/ready port happens at a rising edge of the port's clock at which both are high.
+"Cycle" without a clock name means a clk_srch cycle.
+
+Top-level ports (``mancos_tse``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_srch``
+     - in
+     - 1
+     - (clock)
+     - Main clock, 120 MHz (8.333 ns). North edge, centre.
+   * - ``pclk``
+     - in
+     - 1
+     - (clock)
+     - APB clock, 50 MHz, asynchronous to clk_srch.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Search reset, active low. Asserts asynchronously, releases through a synchronizer.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low. Asserts asynchronously, releases through a synchronizer.
+   * - ``phase_sync``
+     - in
+     - 1
+     - clk_srch
+     - Divider alignment strobe from the chip's phase source. High in a cycle that ends on
+       a clk_srch edge at which clk_seq (and so clk_fill) must rise.
+   * - ``phase_fill``
+     - out
+     - 1
+     - clk_srch
+     - High in each cycle that ends on a clk_fill rising edge. West edge.
+   * - ``phase_match``
+     - out
+     - 1
+     - clk_srch
+     - High in each cycle that ends on a clk_seq rising edge. East edge.
+   * - ``fill_valid``
+     - in
+     - 1
+     - clk_fill
+     - A beat is offered. West edge.
+   * - ``fill_lane``
+     - in
+     - 2
+     - clk_fill
+     - Lane that the beat is for.
+   * - ``fill_last``
+     - in
+     - 1
+     - clk_fill
+     - The beat is the last of this lane's data for the window.
+   * - ``fill_data``
+     - in
+     - 512
+     - clk_fill
+     - One 64-byte trace block.
+   * - ``fill_ready``
+     - out
+     - 4
+     - clk_fill
+     - Bit *k* high: lane *k* takes a beat at the next clk_fill edge. Registered.
+   * - ``match_valid``
+     - out
+     - 1
+     - clk_seq
+     - A result word is offered. East edge.
+   * - ``match_ready``
+     - in
+     - 1
+     - clk_seq
+     - The host DMA block takes the word.
+   * - ``match_data``
+     - out
+     - 128
+     - clk_seq
+     - Result word (see `Result word`_).
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - APB3 byte address; bits [1:0] are ignored. North edge.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 controls.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid with ``apb_pready`` on a read.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - Transfer end and error response.
+   * - ``scan_clk``
+     - in
+     - 1
+     - (clock)
+     - Scan shift clock, 25 MHz, used only in test mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk at both root muxes and bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 shifts every chain.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - scan_clk
+     - Chain *4k* to *4k+3* runs through lane *k*; chains 16 to 19 run through the top.
+
+Functional mode holds ``test_mode`` and ``scan_en`` at 0.
+
+Fill port
+---------
+
+The trace DRAM controller sends each lane's sub-stream as 64-byte beats on clk_fill. Beat
+*j* of lane *k* is block *j* of lane *k*'s sub-stream, segment after segment, 128 beats a
+segment. Block 127 of a segment is a copy of block 0 of the next segment, so the controller
+sends it twice.
+
+Each lane has three buffer entries behind the fill bus. ``fill_ready[k]`` is high while lane
+*k* belongs to a running window, is enabled in ``LANE_EN``, has not yet received its last
+beat, and has a buffer entry that no accepted beat will occupy.
+
+Rules for the controller:
+
+* It offers a beat (``fill_valid`` high) only for a lane whose ``fill_ready`` bit is high in
+  that cycle. The beat is then taken at the next clk_fill edge. A beat offered to a lane whose
+  ready is low is not taken and is not held by the engine; the controller must not rely on it.
+* It keeps serving every lane whose ready is high and that has data left. A lane whose ready
+  is low must never stop beats to the other lanes. Waiting on one lane can hang the window,
+  because a lane's matches are released only when the other lanes' timestamps pass them.
+* It marks the last beat of each enabled lane with ``fill_last``. A lane whose data ends
+  inside a segment must carry an end-of-data header in that data.
+
+``fill_ready[k]`` falls in the cycle after the beat that uses the last free entry, and again
+after a beat with ``fill_last``. While ``rst_n`` is low, before ``START`` and after a lane's
+last beat, its ready bit is low.
+
+Match port
+----------
+
+Result words leave on clk_seq with ordinary valid/ready handshaking: once ``match_valid`` is
+high, ``match_data`` holds until the word is taken. Words leave in merge order, which is
+timestamp order with ties to the lower lane. The result FIFO holds 16 words; while it is full
+the sequence unit, the merge and in turn the lanes wait, so back-pressure loses nothing.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [127:124]
+     - ``rule_hits``
+     - Bit *r* set: this record completed sequence rule *r*.
+   * - [123:112]
+     - ``hits``
+     - Predicates that the record satisfied; bits at and above PREDICATES are 0.
+   * - [111:110]
+     - ``lane``
+     - Lane that decoded the record.
+   * - [109:104]
+     - ``len_m1``
+     - Record length minus one.
+   * - [103:56]
+     - ``ts``
+     - Expanded 48-bit timestamp.
+   * - [55:0]
+     - ``tlp``
+     - TLP bytes 0 to 6 of the record (byte *i* in bits [8i+7:8i]); bytes past the record's
+       end are 0.
+
+A word is written for a merged match when ``rule_hits`` is not zero or when
+``hits & REPORT_MASK`` is not zero. Other matches update the rules and are dropped.
+
+Phase ports
+-----------
+
+The divider counter that makes clk_fill and clk_seq is not cleared by any reset. It is set
+by ``phase_sync``: when ``phase_sync`` is high at a clk_srch edge, that edge counts as a
+clk_seq edge and the next clk_seq and clk_fill edges come 4 and 2 cycles later. A strobe that
+agrees with the current phase changes nothing. A strobe that disagrees only stretches one
+clk_fill and one clk_seq period, never shortens one. Both engines of the ASIC and their
+neighbours on the same root therefore share one phase, whatever the reset history.
+
+``phase_fill`` and ``phase_match`` are clk_srch register outputs that show the phase in use,
+so that a neighbour or a test can check it. Until the first ``phase_sync`` strobe the phase is
+undefined; the chip must pulse ``phase_sync`` at least once after power-up, before
+``rst_n`` is released. A periodic strobe every fourth cycle is the expected use.
+
+APB registers
+-------------
+
+APB3 with ``apb_pready`` wait states. Every access except to ``ID`` and ``PARAM`` crosses to
+the search domain and back, which takes about eight pclk cycles. Addresses are byte
+addresses of 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D545345
+     - Fixed identification.
+   * - 0x004
+     - ``PARAM``
+     - RO
+     - see text
+     - [3:0] PREDICATES, [7:4] lanes (4).
+   * - 0x008
+     - ``CTRL``
+     - WO
+     - 0
+     - [0] ``START``: writing 1 starts a window. Reads 0.
+   * - 0x00C
+     - ``LANE_EN``
+     - RW
+     - 0xF
+     - [3:0] lanes that have data in the next window.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``BUSY`` window running; [1] ``DONE`` window finished since its start;
+       [5:2] ``LANE_DONE``; [9:6] ``LANE_ERROR`` format error seen in the lane.
+   * - 0x014
+     - ``PRED_EN``
+     - RW
+     - 0
+     - [P-1:0] predicate enables. A disabled predicate never hits.
+   * - 0x018
+     - ``REPORT_MASK``
+     - RW
+     - 0
+     - [P-1:0] predicates whose hits produce a result word on their own.
+   * - 0x01C
+     - ``MATCH_COUNT``
+     - RO
+     - 0
+     - Matches merged in this window.
+   * - 0x020
+     - ``RESULT_COUNT``
+     - RO
+     - 0
+     - Result words written in this window.
+   * - 0x040 + 16r
+     - ``RULE_A_SEL``\ *r*
+     - RW
+     - 0
+     - [P-1:0] predicates that count as A for rule *r* (r = 0 to 3).
+   * - 0x044 + 16r
+     - ``RULE_B_SEL``\ *r*
+     - RW
+     - 0
+     - [P-1:0] predicates that count as B.
+   * - 0x048 + 16r
+     - ``RULE_WINDOW``\ *r*
+     - RW
+     - 0
+     - [31:0] T, the longest distance from A to B in timestamp ticks.
+   * - 0x100 + 32p
+     - ``PRED_VALUE0``\ *p*
+     - WO
+     - 0
+     - Key bits [31:0] to compare for predicate *p* (p below PREDICATES).
+   * - 0x104 + 32p
+     - ``PRED_VALUE1``\ *p*
+     - WO
+     - 0
+     - Key bits [63:32].
+   * - 0x108 + 32p
+     - ``PRED_VALUE2``\ *p*
+     - WO
+     - 0
+     - Key bits [71:64] in [7:0].
+   * - 0x10C + 32p
+     - ``PRED_MASK0``\ *p*
+     - WO
+     - 0
+     - Mask bits [31:0]; a 1 compares that key bit.
+   * - 0x110 + 32p
+     - ``PRED_MASK1``\ *p*
+     - WO
+     - 0
+     - Mask bits [63:32].
+   * - 0x114 + 32p
+     - ``PRED_MASK2``\ *p*
+     - WO
+     - 0
+     - Mask bits [71:64] in [7:0].
+
+Unlisted bits read 0 and ignore writes. Predicate registers are write-only because each lane
+holds its own copy; they read as 0, and software keeps its own copy.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An access ends with ``apb_pslverr`` high, and no effect, when:
+
+* its address is not in the table, or it writes a read-only register;
+* it writes ``CTRL``, ``LANE_EN``, ``PRED_EN``, ``REPORT_MASK``, a rule or a predicate
+  register while ``STATUS.BUSY`` is 1 (configuration is written only while idle, so the
+  configuration paths keep single-cycle timing);
+* it needs the search domain while ``rst_n`` holds it in reset, or ``rst_n`` asserts while
+  the access waits. The pclk side then drops the request, and the search domain, once out of
+  reset, takes no request until it has seen the request line low, so the access is never
+  replayed. A write that the search domain had already done before the reset is lost with
+  the rest of its state.
+
+Reads of ``ID`` and ``PARAM`` never fail.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two fill beats for one lane
+     - Taken in order, one per clk_fill edge at most; the lane writes them in order.
+   * - A beat offered with its lane's ready low
+     - Not taken, no effect (a controller fault; the testbench flags it).
+   * - Configuration write while a window runs
+     - PSLVERR, no effect.
+   * - ``START`` while busy
+     - PSLVERR, the window runs on.
+   * - Pop of one lane and a new watermark of another in one cycle
+     - Both take effect; the popped lane counts as unknown until its next word.
+   * - Equal timestamps in several lanes
+     - Released lowest lane first.
+   * - One record that satisfies A and B of a rule
+     - Tested as B first (against the stored A), then stored as the new A.
+   * - ``rst_n`` during a fill beat or a result word
+     - The beat and every buffered beat are lost; ``match_valid`` falls at once. After
+       release, no beat is taken before ``START``.
+   * - ``presetn`` during an APB access
+     - The access is dropped. A write that reached the search domain takes effect.
+   * - ``rst_n`` during an APB access
+     - PSLVERR, no replay (see above).
+   * - ``phase_sync`` disagreeing with the phase
+     - One clk_fill and one clk_seq period stretch; no transfer is lost at either port
+       because each port's handshake is on its own clock.
+
+Resets
+------
+
+``rst_n`` alone resets the search family: lanes, merge, sequence unit, result FIFO and the
+search-side registers, which return to their reset values. The APB side keeps running and
+answers as described above. The divider counter keeps its phase. While ``rst_n`` is low
+``fill_ready`` and ``match_valid`` are low. The release is seen at the second clk_srch edge
+after ``rst_n`` rises; an APB access in the first pclk cycle after that succeeds once the
+handshake has seen its request line low.
+
+``presetn`` alone resets the APB side. The search domain keeps its registers and any window
+runs on. While ``presetn`` is low ``apb_pready`` is low.
+
+Lane partition ports (``tse_lane``)
+-----------------------------------
+
+The lane is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. Every lane
+port is registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 10 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_srch``, ``clk_fill``
+     - in
+     - 1 each
+     - (clock)
+     - From the root gates in the top.
+   * - ``rst_n``
+     - in
+     - 1
+     - clk_srch
+     - Search reset, released on a clk_srch edge by the top.
+   * - ``fill_in_valid``, ``fill_in_lane``, ``fill_in_last``, ``fill_in_data``
+     - in
+     - 1, 2, 1, 512
+     - clk_fill
+     - Fill bus from the west. The lane keeps a beat whose lane field is 0.
+   * - ``fill_out_valid``, ``fill_out_lane``, ``fill_out_last``, ``fill_out_data``
+     - out
+     - 1, 2, 1, 512
+     - clk_fill
+     - Fill bus to the east: other beats, with the lane field less one.
+   * - ``fill_credit``
+     - out
+     - 1
+     - clk_fill
+     - One pulse for each buffer entry freed.
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 7, 32
+     - clk_srch
+     - Configuration writes: predicate *p* word *w* at ``8p + w``; ``PRED_EN`` at 0x7F;
+       window start at 0x7E.
+   * - ``match_valid``, ``match_head``, ``match_done``, ``match_tag``
+     - out
+     - 1 each
+     - clk_srch
+     - Lane word: valid, head of the match FIFO (1) or watermark (0), lane done, pop parity.
+   * - ``match_ts``, ``match_hits``, ``match_len``, ``match_tlp``
+     - out
+     - 48, P, 6, 56
+     - clk_srch
+     - Head fields, or in ``match_ts`` the watermark.
+   * - ``match_pop``
+     - in
+     - 1
+     - clk_srch
+     - Takes the head. ``match_tag`` toggles when the pop takes effect.
+   * - ``stat_busy``, ``stat_error``
+     - out
+     - 1 each
+     - clk_srch
+     - Lane scanning; sticky format error.
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan_clk
+     - Test controls and the lane's four chains.
