@@ -1,4 +1,4 @@
 // Mancos-TSE build settings
 
 // Predicates per lane, set once for both levels
-`define TSE_PREDICATES 8
+`define TSE_PREDICATES 6

@@ -1,0 +1,38 @@
+// SRAM 512x64 wrapper
+
+module tse_sram_512x64 (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [8:0]  addr,
+    input  wire [63:0] din,
+    output wire [63:0] dout
+);
+
+    // Keep the macro idle during scan shift
+    wire macro_enable = men & ~test_mode;
+
+    // Tie off bit mask and BIST port
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_enable),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
