@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# Reference model self-check
+
+import random
+import sys
+
+import gen_cases
+from engine import Config, Match, Predicate, Rule, apply_rules, hit_vector, merge
+from registers import (CTRL, ID, LANE_EN, PARAM, PARAM_VALUE, ID_VALUE, RegisterFile,
+                       STATUS, predicate_address, rule_address)
+from trace_format import (HEADER_LIMIT, KIND_FULL, LaneEncoder, Record, decode_lane)
+
+failures = 0
+
+
+def check(condition, text):
+    global failures
+    if not condition:
+        failures += 1
+        print(f"FAIL {text}")
+
+
+def same_records(decoded, expected):
+    if len(decoded) != len(expected):
+        return False
+    for got, want in zip(decoded, expected):
+        if (got.ts, got.kind, got.len_m1, got.tlp) != (want.ts, want.kind, want.len_m1, want.tlp):
+            return False
+    return True
+
+
+def check_round_trip():
+    print("round trip of random sub-streams")
+    rng = random.Random(7)
+    for trial in range(40):
+        encoder = LaneEncoder(0, rng)
+        ts = rng.randrange(1 << 40)
+        end = rng.randrange(10, 3 * HEADER_LIMIT)
+        while encoder.position < end:
+            ts += rng.choice([0, 1, 5, 64, 255, 256, 100000])
+            encoder.add(ts, rng.randrange(4, 65), bytes(rng.randrange(256) for _ in range(64)))
+            if rng.random() < 0.002:
+                encoder.break_segment(offset=rng.randrange(63))
+        encoder.tail_blocks = rng.randrange(3)
+        trace = decode_lane(0, encoder.finish())
+        check(not trace.error, f"trial {trial}: clean stream decoded with an error")
+        check(same_records(trace.records, encoder.records), f"trial {trial}: records differ")
+
+
+def check_cases():
+    print("round trip of the clean generated cases")
+    for builder in (gen_cases.case_workload, gen_cases.case_straddle, gen_cases.case_drift,
+                    gen_cases.case_ties, gen_cases.case_rules_a, gen_cases.case_rules_b):
+        case = builder()
+        window = case.finish()
+        for lane, trace in enumerate(window.lanes):
+            check(same_records(trace.records, case.encoders[lane].records),
+                  f"case {case.name} lane {lane}: records differ")
+
+    # the straddle case has the block-127 positions it promises
+    case = gen_cases.case_straddle()
+    case.finish()
+    check(case.beats[0][128][0] == 0, "straddle lane 0: segment 1 pointer is not 0")
+    check(case.beats[2][128][0] == 2, "straddle lane 2: segment 1 pointer is not 2")
+    check(case.beats[3][128][0] == 63, "straddle lane 3: segment 1 pointer is not 63")
+    check(len(case.beats[0]) == 257, "straddle lane 0: last segment is not one beat")
+
+
+def check_format_errors():
+    print("format errors")
+    window = gen_cases.case_errors().finish()
+    check(window.status >> 6 == 0b1011, f"errors case: LANE_ERROR 0x{window.status >> 6:x}")
+
+    # a pointer of 0 in block 0 starts the segment at (1, 1)
+    rng = random.Random(3)
+    encoder = LaneEncoder(0, rng)
+    encoder.add(100, 20, bytes(64))
+    beats = encoder.finish()
+    blocks = [bytes([0]) + bytes(63), bytes([1]) + beats[0][1:]]
+    trace = decode_lane(0, blocks)
+    check(len(trace.records) == 1 and not trace.error, "pointer 0 does not start at (1, 1)")
+
+    # a header past the last beat is an error, an end marker on the last byte is not
+    encoder = LaneEncoder(0, rng)
+    encoder.add(100, 62, bytes(64))
+    beats = encoder.finish()
+    check(not decode_lane(0, beats).error, "end marker on a block's last byte")
+    check(decode_lane(0, beats[:1] if len(beats) > 1 else [beats[0][:63] + b"\x11"]).error,
+          "record past the last beat")
+
+
+def check_rules():
+    print("sequence rule examples")
+
+    def run(events, rule):
+        matches = [Match(Record(lane, ts, 0, 3, b""), hits, order)
+                   for order, (ts, lane, hits) in enumerate(events)]
+        merged = merge([[m for m in matches if m.record.lane == lane] for lane in range(4)])
+        apply_rules(merged, [rule])
+        return [(m.record.ts, m.rule_hits) for m in merged]
+
+    a, b = 1, 2
+    result = run([(100, 0, a), (150, 0, a), (210, 1, b), (220, 1, b)], Rule(a, b, 100))
+    check(result == [(100, 0), (150, 0), (210, 1), (220, 0)], f"A, A, B, B: {result}")
+    result = run([(100, 0, a), (200, 1, b), (300, 0, a), (401, 1, b)], Rule(a, b, 100))
+    check(result == [(100, 0), (200, 1), (300, 0), (401, 0)], f"T and T + 1: {result}")
+    result = run([(100, 0, a | b), (120, 0, a | b), (130, 0, b)], Rule(a, b, 100))
+    check(result == [(100, 0), (120, 1), (130, 1)], f"A and B in one record: {result}")
+    result = run([(100, 0, a), (110, 0, b)], Rule(0, b, 100))
+    check(result == [(100, 0), (110, 0)], "empty A selection completed")
+    result = run([(100, 1, a), (100, 0, b)], Rule(a, b, 0))
+    check(result == [(100, 0), (100, 0)], "tie did not go to the lower lane")
+
+
+def check_predicates():
+    print("predicates")
+    config = Config()
+    config.predicates[0] = Predicate(0x40, 0xFF)
+    config.predicates[1] = Predicate((1 << 70) | (6 << 64), 0xFF << 64)
+    config.pred_enable = 0x3
+    full = Record(0, 1, KIND_FULL, 6, b"")
+    delta = Record(0, 1, 0, 3, bytes([0x40, 0x00]))
+    check(hit_vector(full, config) == 0x2, "full-timestamp key")
+    check(hit_vector(delta, config) == 0x1, "TLP byte 0 key")
+    config.pred_enable = 0x2
+    check(hit_vector(delta, config) == 0, "disabled predicate hit")
+
+
+def check_registers():
+    print("APB register rules")
+    registers = RegisterFile()
+    check(registers.access(False, ID) == (False, ID_VALUE), "ID")
+    check(registers.access(False, PARAM) == (False, PARAM_VALUE), "PARAM")
+    check(registers.access(False, LANE_EN) == (False, 0xF), "LANE_EN reset")
+    check(registers.access(True, STATUS, 1)[0], "write to STATUS")
+    check(registers.access(False, 0x04C)[0], "rule word 3 is unmapped")
+    check(registers.access(False, predicate_address(7, 6))[0], "predicate word 6 is unmapped")
+    check(registers.access(False, 0x200)[0], "predicate 8 is unmapped")
+    check(registers.access(False, STATUS, search_reset=True)[0], "access during rst_n")
+    check(not registers.access(False, ID, search_reset=True)[0], "ID during rst_n")
+    check(not registers.access(True, CTRL, 1)[0], "START while idle")
+    check(registers.access(True, rule_address(0, 2), 5)[0], "rule write while busy")
+    check(registers.access(True, CTRL, 1)[0], "START while busy")
+
+
+def main():
+    check_round_trip()
+    check_cases()
+    check_format_errors()
+    check_rules()
+    check_predicates()
+    check_registers()
+    if failures:
+        print(f"MODEL FAIL: {failures} checks failed")
+        return 1
+    print("MODEL PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
