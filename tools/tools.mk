@@ -1,0 +1,45 @@
+# Team tools
+
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+THREADS     := 4
+
+# Synthesis of one level: $(1) top, $(2) output folder, $(3) SDC,
+# $(4) RTL files, $(5) include folders, $(6) black boxes, $(7) their Liberty
+# and LEF files, $(8) instances kept as written
+synth_run = env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
+    SYNTH_INCLUDE="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_BOX_VIEWS="$(7)" SYNTH_KEEP="$(8)" \
+    SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# RTL lint of one level: $(1) top, $(2) RTL files, $(3) include folders.
+# The kit's models stand in for the cells and SRAMs that the RTL
+# instantiates.
+kit_models = $(addprefix -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+lint_run = $(SYNTH_TOOL) lint --top $(1) $(addprefix -I ,$(3)) $(kit_models) $(2)
+
+# One layout stage: $(1) stage name, $(2) script, $(3) level, $(4) build
+# folder, $(5) SDC. The run stops at anything that is dropped or guessed,
+# such as a constraint that matches nothing. In functional mode scan_clk
+# is deselected at the root mux and needs no input delay, so that one
+# message may pass.
+pnr_allow = STA-9760:scan_clk
+pnr_run = env STAGE=$(1) STAGE_SCRIPT=$(2) LEVEL=$(3) BUILD_DIR=$(4) SDC=$(5) \
+    $(PNR_TOOL) --no-guess --allow $(pnr_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
+
+# Equivalence of a placed netlist with the RTL: $(1) level, $(2) RTL files,
+# $(3) include folders, $(4) netlist, $(5) synthesis stages, $(6) clocks,
+# $(7) resets as NAME=LEVEL, $(8) work folder
+equiv_run = tclsh tools/equiv.tcl $(1) "$(2)" "$(3)" $(4) $(5) "$(6)" "$(7)" $(8)
+
+# Check that every tool is installed, and print its version
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	    echo "tools: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
