@@ -1,0 +1,81 @@
+# Lane partition settings
+
+set design tse_lane
+set thread_count 4
+set block_lefs {}
+set block_libs {}
+
+# Floorplan
+# Core and die outline in um
+set core_width  1150.08
+set core_height 1610.28
+set core_margin {3.78 3.78 4.80 4.80}
+
+# SRAM column at the south-west corner of the core, from the bottom up.
+# Each pair faces its pin edges across a channel, and the lower SRAM of
+# a pair is mirrored so that its pins point up.
+set macro_halo   4.80
+set sram_channel 60.48
+set sram_pair_gap 7.56
+set sram_column {
+    {u_sram0 MX}
+    {u_sram2 R0}
+    {u_sram1 MX}
+    {u_sram3 R0}
+}
+
+# Pins
+# The fill groups on the west and east edges sit at the same heights, so
+# the fill bus runs straight across the channel to the next lane.
+# Each group is an edge, a share of that edge and its ports.
+set side_layers  {Metal3 Metal5}
+set north_layers {Metal4 Metal2}
+set fill_in_prefix  fill_in_
+set fill_out_prefix fill_out_
+set pin_groups {
+    {west  0.76 0.94 {fill_in_valid fill_in_lane* fill_in_last fill_in_data*}}
+    {east  0.76 0.94 {fill_out_valid fill_out_lane* fill_out_last fill_out_data*}}
+    {north 0.02 0.16 {test_mode scan_en scan_in* scan_out* fill_credit}}
+    {north 0.18 0.42 {cfg_*}}
+    {north 0.46 0.54 {clk_srch clk_fill rst_n}}
+    {north 0.58 0.98 {match_* stat_*}}
+}
+
+# Power grid
+# Metal1 rails under the cells, joined by stacked vias to TopMetal1
+# straps that are the lane's supply pins. Each strap entry is a layer,
+# width, pitch and offset in um.
+set rail_width 0.44
+set core_straps {
+    {TopMetal1 4.00 45.60 20.00}
+}
+set core_connects {{Metal1 TopMetal1}}
+set supply_pin_layers {TopMetal1}
+
+# SRAM supply pins stand upright on Metal4 along the pin edge, so Metal5
+# straps across every SRAM reach them and the TopMetal1 straps above.
+# The SRAM grid reaches 2 um past each SRAM, short of the cut rows, so
+# the rails beside an SRAM still meet a TopMetal1 strap.
+set macro_grid_halo 2.00
+set macro_grids {
+    {RM_IHPSG13_1P_512x64_c2_bm_bist
+        {{Metal5 2.00 11.34 3.00}}
+        {{Metal4 Metal5} {Metal5 TopMetal1}}}
+}
+
+# Placement
+set place_density 0.62
+set timing_driven 1
+set signal_layers Metal2-Metal5
+set clock_layers  Metal3-Metal5
+
+# Scan
+# The lane has no synchronizer, so any flop may end a chain.
+set scan_chains 4
+set scan_first_chain 0
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set scan_enable   scan_en
+set scan_tail_avoid {}
+set scan_en_buffer sg13g2_buf_4
+set scan_en_fanout 8
