@@ -169,6 +169,7 @@ module mancos_tse (
     tse_cfg_bus u_cfg_bus (
         .clk          (srch_clk),
         .rst_n        (srch_rst_n),
+        .test_mode    (test_mode),
         .fill_edge    (fill_edge),
         .seq_edge     (seq_edge),
         .req          (req),
@@ -201,6 +202,7 @@ module mancos_tse (
     tse_merge u_merge (
         .clk        (srch_clk),
         .rst_n      (srch_rst_n),
+        .test_mode  (test_mode),
         .win_start  (win_start),
         .lane_en    (lane_en),
         .seq_edge   (seq_edge),

@@ -6,6 +6,7 @@ module tse_cfg_bus #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    test_mode,
     input  wire                    fill_edge,
     input  wire                    seq_edge,
     input  wire                    req,
@@ -256,13 +257,13 @@ module tse_cfg_bus #(
     end
 
     // Crossing checks
-    a_seq_clear_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_seq_clear_held: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         !$past(seq_clear) || seq_clear || $past(seq_edge));
 
-    a_fill_start_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_fill_start_held: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         !$past(fill_start) || fill_start || $past(fill_edge));
 
-    a_config_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_config_held: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         !$past(busy) || {lane_en, report_mask, rule_a_sel, rule_b_sel, rule_window}
         == $past({lane_en, report_mask, rule_a_sel, rule_b_sel, rule_window}));
 

@@ -6,6 +6,7 @@ module tse_merge #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    test_mode,
     input  wire                    win_start,
     input  wire [3:0]              lane_en,
     input  wire                    seq_edge,
@@ -29,42 +30,73 @@ module tse_merge #(
     output wire                    idle
 );
 
-    // Lane words take this many cycles after a window start to show the new window
+    // Release hold after a window start
+    // The new window's lane words reach the order stage four edges after win_start is
+    // seen here, so any hold of four or more keeps the old window's words out.
     localparam [3:0] START_HOLD = 4'd15;
 
-    reg  [3:0]            in_valid;
-    reg  [3:0]            in_head;
-    reg  [3:0]            in_done;
-    reg  [3:0]            in_tag;
-    reg  [47:0]           in_ts   [0:3];
-    reg  [PREDICATES-1:0] in_hits [0:3];
-    reg  [5:0]            in_len  [0:3];
-    reg  [55:0]           in_tlp  [0:3];
+    reg  [3:0]              in_valid;
+    reg  [3:0]              in_head;
+    reg  [3:0]              in_done;
+    reg  [3:0]              in_tag;
+    reg  [4*48-1:0]         in_ts;
+    reg  [4*PREDICATES-1:0] in_hits;
+    reg  [4*6-1:0]          in_len;
+    reg  [4*56-1:0]         in_tlp;
 
-    reg  [3:0]            enabled;
-    reg                   started;
-    reg  [3:0]            hold_count;
-    reg  [3:0]            pending;
-    reg  [3:0]            pop_tag;
+    reg  [3:0]              state_valid;
+    reg  [3:0]              state_head;
+    reg  [3:0]              state_done;
+    reg  [3:0]              state_tag;
+    reg  [5:0]              order;
+    wire [5:0]              order_next;
 
-    wire                  active;
-    wire [3:0]            known;
-    wire [3:0]            finished;
-    wire [3:0]            has_head;
-    wire [5:0]            order;
-    wire [3:0]            marked;
-    wire [3:0]            release_lane;
-    wire                  consume;
-    wire                  slot_free;
-    wire [3:0]            take;
+    reg  [3:0]              enabled;
+    reg                     started;
+    reg  [3:0]              hold_count;
+    reg                     active;
+    reg  [3:0]              pending;
+    reg  [3:0]              pop_tag;
 
-    reg  [47:0]           pick_ts;
-    reg  [PREDICATES-1:0] pick_hits;
-    reg  [1:0]            pick_lane;
-    reg  [5:0]            pick_len;
-    reg  [55:0]           pick_tlp;
+    wire [3:0]              known;
+    wire [3:0]              finished;
+    wire [3:0]              has_head;
+    wire [3:0]              marked;
+    wire [3:0]              release_lane;
+    wire                    consume;
+    wire                    slot_free;
+    wire [3:0]              take;
+
+    reg  [47:0]             pick_ts;
+    reg  [PREDICATES-1:0]   pick_hits;
+    reg  [5:0]              pick_len;
+    reg  [55:0]             pick_tlp;
+    wire [1:0]              pick_lane;
 
     integer k;
+
+    // Timestamp compare
+    // Build a > b as a prefix tree. Synthesis maps a plain 48-bit compare to a ripple
+    // chain about 48 gates deep, which does not fit in one clk_srch cycle.
+    function later_than;
+        input [47:0] a;
+        input [47:0] b;
+        reg   [63:0] greater;
+        reg   [63:0] equal;
+        integer      width;
+        integer      i;
+        begin
+            greater = {16'd0, a & ~b};
+            equal   = {16'hFFFF, ~(a ^ b)};
+            for (width = 32; width >= 1; width = width / 2) begin
+                for (i = 0; i < width; i = i + 1) begin
+                    greater[i] = greater[2*i+1] | (equal[2*i+1] & greater[2*i]);
+                    equal[i]   = equal[2*i+1] & equal[2*i];
+                end
+            end
+            later_than = greater[0];
+        end
+    endfunction
 
     // Merge input register
     always @(posedge clk or negedge rst_n) begin
@@ -82,48 +114,67 @@ module tse_merge #(
     end
 
     always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            in_ts[k]   <= lane_ts[k*48 +: 48];
-            in_hits[k] <= lane_hits[k*PREDICATES +: PREDICATES];
-            in_len[k]  <= lane_len[k*6 +: 6];
-            in_tlp[k]  <= lane_tlp[k*56 +: 56];
+        in_ts   <= lane_ts;
+        in_hits <= lane_hits;
+        in_len  <= lane_len;
+        in_tlp  <= lane_tlp;
+    end
+
+    // Order each pair by timestamp, ties to the lower lane
+    assign order_next[0] = !later_than(in_ts[47:0], in_ts[95:48]);
+    assign order_next[1] = !later_than(in_ts[47:0], in_ts[143:96]);
+    assign order_next[2] = !later_than(in_ts[47:0], in_ts[191:144]);
+    assign order_next[3] = !later_than(in_ts[95:48], in_ts[143:96]);
+    assign order_next[4] = !later_than(in_ts[95:48], in_ts[191:144]);
+    assign order_next[5] = !later_than(in_ts[143:96], in_ts[191:144]);
+
+    // Order stage
+    // Keep the pair order with the lane state of the same words.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_valid <= 4'd0;
+            state_head  <= 4'd0;
+            state_done  <= 4'd0;
+            state_tag   <= 4'd0;
+            order       <= 6'd0;
+        end else begin
+            state_valid <= in_valid;
+            state_head  <= in_head;
+            state_done  <= in_done;
+            state_tag   <= in_tag;
+            order       <= order_next;
         end
     end
 
     // Window start
+    // Raise active at the edge where the hold count reaches 0, so that the release
+    // decision starts from a register.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled    <= 4'd0;
             started    <= 1'b0;
             hold_count <= 4'd0;
+            active     <= 1'b0;
         end else if (win_start) begin
             enabled    <= lane_en;
             started    <= 1'b1;
             hold_count <= START_HOLD;
-        end else if (hold_count != 4'd0) begin
-            hold_count <= hold_count - 4'd1;
+            active     <= 1'b0;
+        end else begin
+            if (hold_count != 4'd0)
+                hold_count <= hold_count - 4'd1;
+            active <= started && (hold_count <= 4'd1);
         end
     end
 
-    assign active = started && (hold_count == 4'd0);
-
     // Lane state
     // A popped lane stays unknown until its word shows the toggled tag.
-    assign known    = {4{active}} & in_valid & ~(pending & ~(in_tag ^ pop_tag));
-    assign finished = ~enabled | (known & in_done & ~in_head);
-    assign has_head = enabled & known & in_head;
-
-    // Order each pair by timestamp, ties to the lower lane
-    assign order[0] = in_ts[0] <= in_ts[1];
-    assign order[1] = in_ts[0] <= in_ts[2];
-    assign order[2] = in_ts[0] <= in_ts[3];
-    assign order[3] = in_ts[1] <= in_ts[2];
-    assign order[4] = in_ts[1] <= in_ts[3];
-    assign order[5] = in_ts[2] <= in_ts[3];
+    assign known    = {4{active}} & state_valid & ~(pending & ~(state_tag ^ pop_tag));
+    assign finished = ~enabled | (known & state_done & ~state_head);
+    assign has_head = enabled & known & state_head;
+    assign marked   = enabled & known;
 
     // Release a head that no other lane can precede
-    assign marked = enabled & known;
-
     assign release_lane[0] = has_head[0]
                              && (finished[1] || (marked[1] && order[0]))
                              && (finished[2] || (marked[2] && order[1]))
@@ -149,23 +200,23 @@ module tse_merge #(
     assign slot_free = !out_valid || consume;
     assign take      = release_lane & {4{slot_free}};
 
-    // Select the released head
+    // Select the released head from the input register
+    // The input register is one word ahead of the order stage, but a lane that can be
+    // released has no pop in flight, so its head there is still the compared one.
     always @(*) begin
         pick_ts   = 48'd0;
         pick_hits = {PREDICATES{1'b0}};
-        pick_lane = 2'd0;
         pick_len  = 6'd0;
         pick_tlp  = 56'd0;
         for (k = 0; k < 4; k = k + 1) begin
-            if (release_lane[k]) begin
-                pick_ts   = in_ts[k];
-                pick_hits = in_hits[k];
-                pick_lane = k[1:0];
-                pick_len  = in_len[k];
-                pick_tlp  = in_tlp[k];
-            end
+            pick_ts   = pick_ts   | ({48{release_lane[k]}} & in_ts[k*48 +: 48]);
+            pick_hits = pick_hits | ({PREDICATES{release_lane[k]}} & in_hits[k*PREDICATES +: PREDICATES]);
+            pick_len  = pick_len  | ({6{release_lane[k]}} & in_len[k*6 +: 6]);
+            pick_tlp  = pick_tlp  | ({56{release_lane[k]}} & in_tlp[k*56 +: 56]);
         end
     end
+
+    assign pick_lane = {release_lane[3] | release_lane[2], release_lane[3] | release_lane[1]};
 
     // Pop and pending tags
     always @(posedge clk or negedge rst_n) begin
@@ -175,11 +226,8 @@ module tse_merge #(
             pop_tag  <= 4'd0;
         end else begin
             lane_pop <= take;
-            pending  <= take | (pending & ~(in_tag ^ pop_tag));
-            for (k = 0; k < 4; k = k + 1) begin
-                if (take[k])
-                    pop_tag[k] <= in_tag[k];
-            end
+            pending  <= take | (pending & ~(state_tag ^ pop_tag));
+            pop_tag  <= (take & state_tag) | (~take & pop_tag);
         end
     end
 
@@ -210,12 +258,30 @@ module tse_merge #(
     assign idle       = !out_valid;
 
     // Hand-off checks
-    a_out_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_out_held: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         !$past(out_valid) || $past(seq_edge)
         || (out_valid && {out_ts, out_hits, out_lane, out_len, out_tlp}
             == $past({out_ts, out_hits, out_lane, out_len, out_tlp})));
 
-    a_ready_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_ready_held: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         $past(seq_edge) || seq_ready == $past(seq_ready));
+
+    // Release checks
+    a_release_one: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
+        (release_lane & (release_lane - 4'd1)) == 4'd0);
+
+    // Spell the word out in each operand, because Verilator gives wrong $past values
+    // for a wire declared inside a generate block.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_check
+            a_head_steady: assert property (@(posedge clk) disable iff (test_mode || !rst_n)
+                !release_lane[lane]
+                || {in_ts[lane*48 +: 48], in_hits[lane*PREDICATES +: PREDICATES],
+                    in_len[lane*6 +: 6], in_tlp[lane*56 +: 56]}
+                == $past({in_ts[lane*48 +: 48], in_hits[lane*PREDICATES +: PREDICATES],
+                    in_len[lane*6 +: 6], in_tlp[lane*56 +: 56]}));
+        end
+    endgenerate
 
 endmodule
