@@ -198,8 +198,22 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan
+	@scripts/ci.sh lint bench signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim
 
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Gate-level simulations of the placed netlists: scan shift through every
+# chain, and a four-state start of the top with its lanes
+GATE_STAGE ?= 7_place_detail
+gate_lane := $(BUILD)/tse_lane/$(GATE_STAGE).v
+gate_top  := $(BUILD)/mancos_tse/$(GATE_STAGE).v
+
+.PHONY: gatesim
+gatesim: $(BUILD)/tse_lane/$(GATE_STAGE).def $(BUILD)/mancos_tse/$(GATE_STAGE).def
+	@$(STEP) tse_lane scan_shift $(PYTHON) tests/scan/run_scan.py $(gate_lane)
+	@$(STEP) mancos_tse scan_shift $(PYTHON) tests/scan/run_scan.py $(gate_top) $(gate_lane)
+	@$(STEP) mancos_tse xprop $(PYTHON) tests/xprop/run_xprop.py $(gate_top) $(gate_lane)
+	@$(STEP) tse_lane scan_shift_test $(PYTHON) tests/scan/test_scan_check.py $(gate_lane)
+	@$(STEP) mancos_tse xprop_test $(PYTHON) tests/xprop/test_xprop_check.py $(gate_top) $(gate_lane)

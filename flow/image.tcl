@@ -13,5 +13,5 @@ foreach lef $block_lefs {
 read_def $::env(IMAGE_DEF)
 
 # Draw it
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
 puts "image: wrote $::env(IMAGE_PNG)"
