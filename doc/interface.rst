@@ -358,7 +358,23 @@ An access ends with ``apb_pslverr`` high, and no effect, when:
   replayed. A write that the search domain had already done before the reset is lost with
   the rest of its state.
 
-Reads of ``ID`` and ``PARAM`` never fail.
+Reads of ``ID`` and ``PARAM`` never fail. A write to either ends with PSLVERR.
+
+Register details
+~~~~~~~~~~~~~~~~
+
+* An access starts when ``apb_psel`` is high and the slave is idle, in the setup or the
+  access phase, so an access whose setup phase falls inside the release of ``presetn`` is
+  still answered.
+* ``STATUS.BUSY`` reads 1 from the first access after the ``START`` write has completed
+  until the window is done. A ``CTRL`` write of 0 while idle does nothing.
+* ``LANE_DONE`` shows the merge's view: a lane disabled in ``LANE_EN`` reads 1, and every
+  bit reads 0 for about 15 cycles after ``START``, until the lanes show the new window.
+* ``LANE_ERROR`` is cleared by ``START`` and sticky within the window.
+* ``MATCH_COUNT`` counts the matches that the sequence unit has taken.
+* A format error ends the segment where it is found. In a lane's last segment, a header or
+  a record end past the last delivered beat is a format error, so data that ends on a
+  record boundary without an end-of-data marker also reports one.
 
 Where requests meet
 -------------------
@@ -411,7 +427,10 @@ Lane partition ports (``tse_lane``)
 -----------------------------------
 
 The lane is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. Every lane
-port is registered on both sides of the boundary.
+port is registered on both sides of the boundary. ``match_valid`` is low from reset until
+the first window start and high from then on; the lane shows the new window's word from the
+second edge after its configuration register takes the start write, and its watermark is 0
+until the first record of the window passes the match decision.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +486,8 @@ port is registered on both sides of the boundary.
      - in
      - 1
      - clk_srch
-     - Takes the head. ``match_tag`` toggles when the pop takes effect.
+     - Takes the head. ``match_tag`` toggles when the pop takes effect. A pop while the
+       FIFO is empty is ignored and does not toggle the tag.
    * - ``stat_busy``, ``stat_error``
      - out
      - 1 each

@@ -305,12 +305,12 @@ segment.
 Decoder
 ~~~~~~~
 
-The decoder removes the pointer bytes, computes for every payload byte in its window the
-position that follows a record whose header is that byte (the next-position table), and runs
-the alignment loop: two chained look-ups in that table per cycle, so it retires up to two
-records a cycle. The loop is register to register inside the decoder. Field extraction then
-takes up to 15 bytes from each retired header and expands the timestamps. A 4-byte record
-stream thus scans 8 bytes a cycle per lane, as fast as fill brings them.
+The decoder removes the pointer bytes, computes for every byte in its window the position
+that follows a record whose header is that byte (the next-position table), and runs the
+alignment loop: two chained look-ups in that table per cycle, so it retires up to two records
+a cycle. The loop is register to register inside the decoder. Field extraction then takes up
+to 15 bytes from each retired header and expands the timestamps. A 4-byte record stream thus
+scans 8 bytes a cycle per lane, as fast as fill brings them.
 
 Predicates and the match FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,6 +322,154 @@ record past the hit decision, with the done flag once the lane's last segment ha
 decoded and its FIFO is empty. The watermark therefore never passes a match still in flight.
 When the FIFO is full the decoder stops.
 
+Decoder and match FIFO pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder works on raw byte addresses. A position is the byte address within the segment,
+pointer bytes included, with a two-bit segment number above it, so consecutive segments follow
+each other in one address space. The decoder keeps the last four words it took from the reader
+(64 raw bytes) in a window, each word in the slot given by its word address modulo 4. When a
+word enters the window, the decoder also stores a 7-bit entry for each of its 16 bytes, which
+holds the low seven bits of the position that follows a record whose header is that byte. The
+entry depends only on the byte and its offset in the block, so it is computed from the incoming
+word alone, with the pointer bytes that the record crosses already skipped. A next position
+never falls on offset 0 of a block, so offset 0 codes a header that ends the segment, as
+``0x00`` for the end-of-data marker and ``0x40`` for a bad kind or length.
+
+Stages
+^^^^^^
+
+Edges count from the edge at which the SRAM samples the address of the last word that a
+record needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Edge
+     - Register
+     - Contents
+   * - 1
+     - read register
+     - The reader's register at the SRAM pins. Its output goes straight into the window when
+       the reader's skid buffer is empty.
+   * - 2
+     - window
+     - The word and its 16 next-position entries.
+   * - 3
+     - loop register
+     - The position of the next header, and the raw 16-byte spans of up to two retired
+       records.
+   * - 4
+     - field register
+     - For each record: the 72-bit key and the expanded 48-bit timestamp.
+   * - 5
+     - lane word
+     - Compares, match decision, FIFO write and the output word, all in one cycle.
+
+The lane word therefore shows a match at edge 5, which leaves the top 11 edges of the limit of
+16. When records are shorter than a word, the loop runs behind the reader, and a record also
+waits behind the earlier records of its own lane that are already in the window and in the
+reader's skid buffer. That wait is contention in the sense of the latency limit.
+
+Alignment loop
+^^^^^^^^^^^^^^
+
+Each cycle the loop makes two chained look-ups in the table. The entry at the current
+position gives the second header, and the entry at the second header gives the position after
+it. The loop counts how many words are loaded from the current header's word onwards, so it
+knows from the looked-up positions whether a record's last byte and the next header are in the
+window. It then retires up to two records:
+
+* The first record is retired when its header is loaded, is neither an end marker nor bad,
+  and either its last byte is loaded or its first 16 bytes are.
+* The second record is retired only when the first is complete, the second header is
+  outside block 127, both the second header and the word of its successor are loaded, and the
+  second header is neither an end marker nor bad. Any other case waits one cycle and is then
+  handled as a first record.
+
+A record whose last byte is not yet loaded leaves the loop with its first 16 bytes and waits
+in the loop register until the word with its last byte arrives. The loop has already moved to
+the next header, so the window never has to hold a whole record, and four words are enough.
+The window takes a new word while fewer than four words lie at or after the current header's
+word.
+
+The loop retires two records a cycle whenever both lie in the window. The reader's 16 bytes a
+cycle then limit records longer than 8 bytes, which still arrive faster than the fill brings
+them. A segment of 4-byte records holds about 2,000 records in blocks 0 to 126, which the loop
+retires in about 1,000 cycles, against the 1,024 cycles in which the fill brings a segment at
+one beat every eight cycles. The testbench's sustained workload checks this margin.
+
+Field stage
+^^^^^^^^^^^
+
+The field stage removes the pointer byte from each span, takes the header, the timestamp or
+delta and TLP bytes 0 to 7, and sets the TLP bytes at and past the record's end to 0. A
+record that is first in its segment expands from 0. The second record's timestamp follows the
+first record's in the same cycle.
+
+Segment change
+^^^^^^^^^^^^^^
+
+The decoder pulses ``seg_done`` in the cycle after it takes ``word_final``, or in the cycle
+after the loop ends the segment if ``word_final`` has not been taken by then. In the first
+case the loop is still working through the last words in the window while the reader starts
+on the next segment, so the next segment's first words arrive behind them in the same window.
+The loop spends at least one cycle between segments (mostly waiting for the next segment's
+word 0). It finds the first header of the next segment from
+the pointer byte of its word 0.
+
+Decoding of a segment ends, and the next segment starts, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Case
+     - Format error
+     - Records of the case
+   * - Header position in block 127
+     - no
+     - none
+   * - End-of-data marker
+     - no
+     - none
+   * - Bad kind or length
+     - yes
+     - none
+   * - Pointer of block 0 from 64 to 255
+     - yes
+     - none in the segment
+   * - Header, or a record's last byte, past the last word delivered for the segment
+     - yes
+     - the record is not reported
+
+The last case applies only once ``word_final`` has been taken, so in practice to the lane's
+last segment. A lane whose data ends exactly at a record boundary without an end-of-data
+marker therefore reports a format error. After the lane's last segment the decoder passes an
+end mark down the pipeline, and the lane sets ``match_done`` when the mark has reached the
+FIFO and the FIFO is empty.
+
+Match FIFO
+^^^^^^^^^^
+
+The FIFO has eight entries of 110 + P bits (timestamp, hits, ``len_m1`` and TLP bytes 0 to 6)
+and takes up to two records a cycle, in order. A record is written when any enabled predicate
+hits. The output register is reloaded every cycle with the oldest entry after this cycle's pop
+and writes, so a record written into an empty FIFO shows at once. While the FIFO is empty, the
+output register holds the watermark instead. The watermark is the timestamp of the last record that
+passed the match decision, matched or not.
+
+While the FIFO holds seven or eight entries, its room flag holds the loop, the loop register
+and the field register; the window keeps taking words. A ``match_pop`` takes effect only while
+the FIFO holds an entry, and then toggles ``match_tag`` in the same lane word that shows the
+next head or the watermark.
+
+A window-start write reaches the lane's configuration register at one edge, is decoded at the
+next, and clears the lane at the one after it. You will therefore see the new window's lane
+word from the second edge after the configuration register took the write, and the merge must
+not use an earlier word as the new window's.
+
 Merge
 ~~~~~
 
@@ -330,8 +478,19 @@ until a word with the new ``match_tag`` arrives. A lane disabled in ``LANE_EN`` 
 from the start. The merge releases the head (t, i) with the smallest timestamp, ties to the
 lower lane, once every other lane j is done, has a head, or has a watermark w with t < w, or
 t = w and i < j. Since a lane's records come in timestamp order, no later match can then
-precede the released one. It hands the sequence unit at most one match per clk_seq cycle, in
-the clk_srch cycle before a clk_seq edge.
+precede the released one. It hands the sequence unit at most one match per clk_seq cycle.
+
+The merge is three clk_srch stages deep. The input register takes the four lane words
+(edge 6 of the latency count). The order stage registers the six pairwise timestamp
+compares, built as prefix trees, with the lane state they pair with (edge 7). The release
+decision and the one-hot select then start from registers and load the choice register
+(edge 8), which holds its word until a clk_seq edge takes it; the sequence unit captures at
+the next clk_seq edge (edges 9 to 12). The select takes the released head from the input
+register, one word ahead of the order stage. That is safe because a lane that can be
+released has no pop in flight, so its head cannot have changed (assertion
+``a_head_steady``). A single lane drains at one match per five cycles, since its pop round
+trip is five cycles long; with several lanes the merge still hands over one match per
+clk_seq cycle.
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -361,9 +520,10 @@ of 4-byte and 7-byte records among realistic ones. The specification's minimum i
 the lanes must never hold the fill bus back.
 
 Latency counts clk_srch edges from the edge at which an SRAM samples the read address of the
-last word that holds bytes the decoder needs for a record, with empty FIFOs and the other
-lanes' watermarks already past the match, to the clk_seq edge at which the sequence unit
-captures the match. The limit is 16 edges at every clk_seq phase.
+last word that holds bytes the decoder needs for a record, to the clk_seq edge at which the
+sequence unit captures the match. It is measured without contention: the decoder holds no
+earlier record of its lane still to retire, the FIFOs are empty and the other lanes'
+watermarks are already past the match. The limit is 16 edges at every clk_seq phase.
 
 FIFO depths
 ~~~~~~~~~~~
@@ -383,3 +543,482 @@ FIFO depths
    * - Result FIFO
      - 16
      - covers the host DMA block's pauses at quarter rate
+
+Floorplan and power
+-------------------
+
+Both levels are sized from an early synthesis of the RTL with PREDICATES = 8, before the
+storage clock gates went in (run 2 in ``runs/``). The numbers below are what
+``flow/settings/tse_lane.tcl`` and ``flow/settings/mancos_tse.tcl`` hold. The lane has since
+shrunk to about 28,700 cells with PREDICATES = 6, so the outline is derived again at RTL
+freeze in the same way.
+
+Utilization is standard-cell area, clock and repair buffers included, over the core area
+less the macro area. Fill and decap cells do not count. ``scripts/check_floorplan.tcl``
+measures it on the placed layout.
+
+Lane outline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Quantity
+     - Value
+     - Unit
+   * - Cells at synthesis (4 of them SRAMs)
+     - 29,985
+     -
+   * - Standard-cell area at synthesis
+     - 539,413
+     - um2
+   * - Scan flops in place of 6,724 flops (14.5 um2 each)
+     - +97,651
+     - um2
+   * - Placement repair, clock tree and timing repair (10%)
+     - +63,706
+     - um2
+   * - Expected final cell area
+     - 700,770
+     - um2
+   * - Free core at 56%
+     - 1,251,375
+     - um2
+   * - Four SRAMs of 784.48 x 191.34 um
+     - 600,410
+     - um2
+   * - Core area needed
+     - 1,851,785
+     - um2
+
+At a height of 1.4 times the width, that core is 1,150.1 um wide. The width is rounded to
+whole sites (2,396 of 0.48 um, 1,150.08 um) and the height to whole rows (426 of 3.78 um,
+1,610.28 um), which gives a ratio of 1.400 and 56.0% at the expected final area. A margin
+of 4.80 um on the west and east sides and 3.78 um on the south and north sides makes the
+die 1,159.68 x 1,617.84 um. The first placement of that netlist measured 54.3%
+(679,489 um2), which leaves the clock tree and timing repair about 1.7 points.
+
+The four SRAMs form a column on the core's west edge, starting at its south-west corner.
+SRAM 0 (mirrored, MX) and SRAM 2 (R0) face their pin edges across channel A, and SRAM 1
+(MX) and SRAM 3 (R0) across channel B. Each channel is 61.92 um between the SRAMs, which
+is 60.48 um rounded up to whole rows, and holds 13 rows once the halos are cut. The pairs
+are 9.00 um apart, which the halos close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - SRAM
+     - Orientation
+     - Lower left (um)
+     - Pin edge faces
+   * - u_sram0
+     - MX
+     - 4.80, 3.78
+     - channel A, above
+   * - u_sram2
+     - R0
+     - 4.80, 257.04
+     - channel A, below
+   * - u_sram1
+     - MX
+     - 4.80, 457.38
+     - channel B, above
+   * - u_sram3
+     - R0
+     - 4.80, 710.64
+     - channel B, below
+
+The column is 898.2 um tall, so the north region above it is about 707 um tall over the
+full width. The strip east of the column is 360.8 um wide, wider than the 240 um that the
+decoder needs, because the 56% target fixes the area and the 1.4 ratio fixes the shape.
+
+Every macro has a halo of 4.80 um, made of cut rows and a placement blockage. Placement
+blockages with a density limit must not be used in the channels: the detailed placer
+treats them as hard and empties the channels, which moved the read registers up to
+800 um away in a trial.
+
+The pins of the lane are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 26 38
+
+   * - Edge
+     - Share of the edge
+     - Layers
+     - Ports
+   * - west
+     - 0.76 to 0.94
+     - Metal3, Metal5 in turn
+     - fill_in_*
+   * - east
+     - 0.76 to 0.94
+     - Metal3, Metal5 in turn
+     - fill_out_*, level with fill_in_*
+   * - north
+     - 0.02 to 0.16
+     - Metal4, Metal2 in turn
+     - test_mode, scan_en, scan_in, scan_out, fill_credit
+   * - north
+     - 0.18 to 0.42
+     - Metal4, Metal2 in turn
+     - cfg_*
+   * - north
+     - 0.46 to 0.54
+     - Metal4, Metal2 in turn
+     - clk_srch, clk_fill, rst_n
+   * - north
+     - 0.58 to 0.98
+     - Metal4, Metal2 in turn
+     - match_*, stat_*
+
+The 516 fill pins on each side lie between 1,230 and 1,521 um, above the column, about
+0.56 um apart. Each fill_out pin is at exactly the height of the fill_in pin of the same
+name, so the bus crosses the channel to the next lane straight.
+
+Top outline
+~~~~~~~~~~~
+
+The four lanes stand in a row on the south edge of the core, lane 0 at the west, all in
+R0 so that each lane's fill outputs face the next lane's fill inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Quantity
+     - Value
+     - Unit
+   * - West margin, which holds the fill path into lane 0
+     - 24.00
+     - um
+   * - Four lanes
+     - 4 x 1,159.68
+     - um
+   * - Three channels between lanes
+     - 3 x 24.00
+     - um
+   * - East margin
+     - 4.80
+     - um
+   * - Die width
+     - 4,739.52
+     - um
+   * - Die height at 2.5:1, rounded to whole rows (500 rows and 7.56 um of margin)
+     - 1,897.56
+     - um
+   * - Strip above the lanes
+     - 272.16
+     - um
+
+The die is 2.498 times as wide as it is tall. The top's own logic (11,210 cells,
+270,713 um2 at synthesis, 330,690 um2 with scan) fills about 26% of the core less the
+lanes after placement, so the strip has room for the clock root, repair and the routing
+across it. The lane row, channels included, is kept free of cells: the channels carry only
+the fill bus from one lane's output registers to the next lane's inputs, and repair
+buffers placed there pulled wires over the lanes. The fill port's cells are held to the
+west eighth of the strip, next to lane 0. The top's fill pins on the west edge sit level with
+lane 0's fill_in pins. The fill_ready pins and phase_fill are on the west edge above
+them, the match port and phase_match on the east edge in the strip, and the APB port,
+clocks, resets and test pins in the middle of the north edge.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 16 36
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - lane
+     - Metal1
+     - 0.44
+     - rows
+     - rails under the cells
+   * - lane
+     - Metal5
+     - 2.00
+     - 11.34
+     - across each SRAM, joined to its VDD!, VDDARRAY! and VSS! pins on Metal4
+   * - lane
+     - TopMetal1
+     - 4.00
+     - 45.60
+     - straps over the whole lane, the lane's supply pins
+   * - top
+     - Metal1
+     - 0.44
+     - rows
+     - rails in the strip and the channels
+   * - top
+     - TopMetal1
+     - 2.20
+     - 75.60
+     - straps in the strip and the channels
+   * - top
+     - TopMetal2
+     - 5.00
+     - 40.00
+     - straps across the die, joined to the lanes' TopMetal1 pins
+
+The lane's Metal1 rails reach TopMetal1 through stacked vias. The SRAM grid reaches 2 um
+past each SRAM, short of the cut rows, so the rails beside an SRAM still meet a TopMetal1
+strap. The power grid stage stops if any supply pin is on no net or if either supply is
+not in one piece.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is swapped for its scan twin after the floorplan, with its scan data pin on
+its own output. After global placement the flops are grouped by the clock root that
+reaches them, the chains are divided among the roots by flop count, and each root's
+flops are cut into chains along a serpentine through the layout. No chain crosses clocks,
+so none needs a lockup latch. The divided clocks of the top share clk_srch's root, since
+their gates are held open in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Chains
+     - Clock roots
+   * - lane
+     - 0 to 3
+     - clk_srch (three chains) and clk_fill (one chain), by flop count
+   * - top
+     - 16 to 19
+     - the clk_srch root mux, which also feeds the clk_fill and clk_seq gates (three
+       chains), and the pclk root mux (one chain)
+
+The placement stage writes each chain's root, length and ends to
+``build/LEVEL/6_scan_chains.rpt``. The chains are of unequal length, about 2,070 flops on
+each clk_srch chain of the lane against 518 on its clk_fill chain, and shift time follows
+the longest one. No chain of the top ends on the first stage of a synchronizer.
+
+Lane port budgets
+-----------------
+
+The lane is signed off on its own, so every lane port carries a budget that splits the
+period between the top and the lane. Every lane port is registered on both sides of the
+boundary, so each budget covers one wire with its buffers on each side and nothing else.
+Budgets count from the mean clock arrival at the lane's own registers. The top balances
+its registers to the lanes' clock-pin latency, so the same instant is the reference on
+both sides of the boundary.
+
+An input budget [min, max] means that the lane accepts data that changes as early as min
+and settles as late as max. An output budget [min, max] means that the lane keeps its old
+value until -min after the clock edge, so a negative min asks for a hold time, and has the
+new value out by the period less the setup uncertainty less max. A larger max and a
+smaller min are therefore harder for the lane and easier for the top. The lane's sign-off
+configuration (``signoff/tse_lane.toml``) states the budgets, and the lane's constraints
+apply them.
+
+Delay figures
+~~~~~~~~~~~~~
+
+The figures below come from the kit's Liberty at the slow corner (1.08 V, 125 C), with
+the wire values of the kit's flow platform (2.1 ohm and 0.17 fF per um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Delay (ns)
+   * - Scan flop clock to output, driving 0.5 mm of wire
+     - 0.69
+   * - Scan flop setup
+     - 0.33
+   * - Scan flop recovery
+     - 0.21
+   * - Buffered wire, one sg13g2_buf_8 every 0.5 mm
+     - 0.48 per mm
+   * - Port buffer
+     - 0.20
+   * - Scan flop clock to output at the fast corner
+     - 0.25
+
+Every sum below is raised by the 5% late derate. Each side also carries 0.3 ns for its own
+port register, because sign-off lets a port register sit that far from the mean clock
+arrival.
+
+Wire lengths follow from the floorplan: four lanes of about 1.03 x 1.45 mm in a row, a top
+strip about 0.24 mm tall above them, the merge and the configuration registers at the
+centre of the strip, the fill credit counters at its west end and the test pins on the
+north edge. The longest crossings are the lane word of lane 3 to the merge (2.25 mm), the
+configuration bus to lane 0 (1.9 mm), the lane reset from the clock root (1.8 mm) and the
+fill credit of lane 3 to the west end (3.3 mm). The fill bus hops from one lane to the
+next across a channel of at most 30 um.
+
+Setup budgets
+~~~~~~~~~~~~~
+
+For a port that crosses the strip, the top needs the wire from its register to the pin,
+or from the pin to its register. The lane keeps the period less the setup uncertainty less
+the budget, and needs a port buffer, a short wire to the port register and that register's
+own delay. The top's side is longer and runs through the crowded strip, so it gets the
+larger share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 12 14 12
+
+   * - Ports
+     - Clock
+     - Top needs (ns)
+     - Budget (ns)
+     - Lane keeps (ns)
+     - Lane needs (ns)
+   * - ``cfg_*``, ``match_pop``
+     - clk_srch
+     - 2.19
+     - 5.0
+     - 3.08
+     - 1.01
+   * - ``match_*`` out, ``stat_*``
+     - clk_srch
+     - 1.78
+     - 5.0
+     - 3.08
+     - 1.39
+   * - ``rst_n``
+     - clk_srch
+     - 1.93
+     - 4.167
+     - 3.92
+     - 2.59
+   * - ``fill_credit``
+     - clk_fill
+     - 2.31
+     - 8.333
+     - 7.83
+     - 1.39
+   * - ``scan_in``, ``scan_out``
+     - clk_srch
+     - 5.20
+     - 6.0
+     - 2.08
+     - 1.39
+
+The lane reset fans out to every register of the lane, so its share holds a buffer tree of
+five levels (fan-out 8) across the lane and the recovery time. The scan ports reach the
+top's own scan pins, whose budget in mode func is half the clk_srch period (4.167 ns), so
+the lane must take them 1.03 ns later than that.
+
+The fill bus needs a different rule, because one lane's output feeds the next lane's input
+with no top logic between. The output of lane k is out by T - u - max_out and lane k+1
+takes it until max_in, so the hop closes when::
+
+   max_out + max_in >= T - u + wire + skew
+
+with T the clk_fill period and u its setup uncertainty. With 10.0 ns on each side, the sum
+of 20.0 ns is 3.7 ns over the 16.3 ns that the hop needs, and each lane keeps 6.17 ns for a
+path that needs about 1.4 ns. Lane 0 takes its beats from the top's fill port registers,
+0.3 mm away, which need 1.18 ns of the 10.0.
+
+Hold budgets
+~~~~~~~~~~~~
+
+Across the strip the wires are long enough (at least 0.5 mm, with the fast-corner clock to
+output of 0.25 ns) that a hold budget of 0 costs neither side anything.
+
+The fill hop is the one place where hold binds, because the channel adds almost no delay.
+The launch of lane k and the capture in lane k+1 sit on different branches of the clock
+tree, so the hop closes when::
+
+   min_in + min_out <= h - (pin skew + variation)
+
+with h the hold uncertainty of 0.05 ns. The top must keep the clk_fill arrival at the four
+lanes' clock pins within 0.1 ns of each other at every corner. The variation is the 5%
+early and late derate over the insertion that the two lanes do not share, about 1.8 ns
+on each side at the fast corner, which is 0.18 ns. The sum of the two hold budgets must
+therefore be at most -0.23 ns. A budget of -0.15 ns on each side gives -0.30 ns and leaves
+0.07 ns of margin. The lane meets it with delay cells on the fill ports wherever its port
+registers sit early on its own tree.
+
+Scan shift
+~~~~~~~~~~
+
+In mode scan_shift both clock ports carry scan_clk (40 ns) and every budget is a share of
+that period. The north edge keeps 40% (16 ns), as at the top. The fill hop needs
+max_out + max_in >= 38.8 ns, so each fill edge gets 24 ns. The scan ports must take the
+top's 16 ns plus the top wire, so they get 20 ns. The hold budgets do not depend on the
+period and stay as in mode func.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every lane input is driven by sg13g2_buf_4, the top's standard for its own ports. Outputs
+on the north edge drive the wire to the first buffer in the strip, at most 0.25 mm away,
+which is 50 fF with that buffer's input. The fill outputs drive only the channel and the
+next lane's port buffer, so they take the top's 15 fF.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 20 10
+
+   * - Ports
+     - Mode
+     - Input [min, max] (ns)
+     - Output [min, max] (ns)
+     - Load (fF)
+   * - ``fill_in_*``
+     - func
+     - [-0.15, 10.0]
+     -
+     -
+   * - ``fill_out_*``
+     - func
+     -
+     - [-0.15, 10.0]
+     - 15
+   * - ``fill_credit``
+     - func
+     -
+     - [0, 8.333]
+     - 50
+   * - ``cfg_*``, ``match_*``, ``stat_*``
+     - func
+     - [0, 5.0]
+     - [0, 5.0]
+     - 50
+   * - ``scan_in``, ``scan_out``
+     - func
+     - [0, 6.0]
+     - [0, 6.0]
+     - 50
+   * - Others (``rst_n``)
+     - func
+     - [0, 50%]
+     - [0, 50%]
+     - 50
+   * - ``fill_in_*``, ``fill_out_*``
+     - scan_shift
+     - [-0.15, 24.0]
+     - [-0.15, 24.0]
+     - 15
+   * - ``scan_in``, ``scan_out``
+     - scan_shift
+     - [0, 20.0]
+     - [0, 20.0]
+     - 50
+   * - Others
+     - scan_shift
+     - [0, 40%]
+     - [0, 40%]
+     - 50
+
+Note that sign-off at the top times the lanes by their Liberty views, so it checks the
+actual split rather than these budgets. The budgets only make sure that a lane that
+passes alone leaves the top enough room. Hold across the fill hop depends on both lanes'
+trees, so you must also check it on the flat design at every corner.
