@@ -5,7 +5,7 @@ import random
 import sys
 
 import gen_cases
-from engine import Config, Match, Predicate, Rule, apply_rules, hit_vector, merge
+from engine import PREDICATES, Config, Match, Predicate, Rule, apply_rules, hit_vector, merge
 from registers import (CTRL, ID, LANE_EN, PARAM, PARAM_VALUE, ID_VALUE, RegisterFile,
                        STATUS, predicate_address, rule_address)
 from trace_format import (HEADER_LIMIT, KIND_FULL, LaneEncoder, Record, decode_lane)
@@ -50,7 +50,8 @@ def check_round_trip():
 def check_cases():
     print("round trip of the clean generated cases")
     for builder in (gen_cases.case_workload, gen_cases.case_straddle, gen_cases.case_drift,
-                    gen_cases.case_ties, gen_cases.case_rules_a, gen_cases.case_rules_b):
+                    gen_cases.case_ties, gen_cases.case_rules_a, gen_cases.case_rules_b,
+                    gen_cases.case_stamps):
         case = builder()
         window = case.finish()
         for lane, trace in enumerate(window.lanes):
@@ -134,8 +135,14 @@ def check_registers():
     check(registers.access(False, LANE_EN) == (False, 0xF), "LANE_EN reset")
     check(registers.access(True, STATUS, 1)[0], "write to STATUS")
     check(registers.access(False, 0x04C)[0], "rule word 3 is unmapped")
-    check(registers.access(False, predicate_address(7, 6))[0], "predicate word 6 is unmapped")
-    check(registers.access(False, 0x200)[0], "predicate 8 is unmapped")
+    top = PREDICATES - 1
+    check(registers.access(False, predicate_address(top, 6))[0], "predicate word 6 is unmapped")
+    check(not registers.access(True, predicate_address(top, 5), 1)[0],
+          f"predicate {top} is mapped")
+    for word in range(6):
+        check(registers.access(True, predicate_address(PREDICATES, word), 1)[0],
+              f"predicate {PREDICATES} word {word} is unmapped")
+    check(registers.access(False, 0x3E0)[0], "predicate 23 is unmapped")
     check(registers.access(False, STATUS, search_reset=True)[0], "access during rst_n")
     check(not registers.access(False, ID, search_reset=True)[0], "ID during rst_n")
     check(not registers.access(True, CTRL, 1)[0], "START while idle")
@@ -144,6 +151,7 @@ def check_registers():
 
 
 def main():
+    print(f"PREDICATES = {PREDICATES}")
     check_round_trip()
     check_cases()
     check_format_errors()

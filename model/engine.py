@@ -1,10 +1,26 @@
 # Search engine reference
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 from trace_format import decode_lane
 
-PREDICATES = 8
+BUILD_SETTINGS = Path(__file__).resolve().parent.parent / "rtl" / "tse_defs.vh"
+
+
+def build_predicates(path=BUILD_SETTINGS):
+    """PREDICATES as the RTL is built, from its `define TSE_PREDICATES."""
+    match = re.search(r"^\s*`define\s+TSE_PREDICATES\s+(\d+)\s*$", path.read_text(), re.M)
+    if match is None:
+        raise SystemExit(f"{path}: no `define TSE_PREDICATES")
+    predicates = int(match.group(1))
+    if not 6 <= predicates <= 12:
+        raise SystemExit(f"{path}: TSE_PREDICATES is {predicates}, outside 6 to 12")
+    return predicates
+
+
+PREDICATES = build_predicates()
 LANES = 4
 RULES = 4
 HITS_WIDTH = 12

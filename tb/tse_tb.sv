@@ -459,6 +459,9 @@ module tse_tb;
       fail("match port dropped or changed a word before it was taken");
     match_held = 1'b0;
     if (match_valid === 1'b1 && match_ready) begin
+      if (match_data[123:112] >> PREDICATES != 12'h0)
+        fail($sformatf("case %s result word %0d has hits at or above predicate %0d: %s",
+                       case_name, words_seen, PREDICATES, word_text(match_data)));
       if (words_seen >= words_expected) begin
         fail($sformatf("unexpected result word %0d in case %s: %s", words_seen, case_name,
                        word_text(match_data)));
@@ -589,15 +592,35 @@ module tse_tb;
       fail($sformatf("APB list %s missing or unreadable", name));
       finish_run();
     end
-    count = int'(apb_memory[1]);
+    if (apb_memory[1] !== 32'(PREDICATES)) begin
+      fail($sformatf("APB list %s was generated for %0d predicates, the RTL has %0d", name,
+                     apb_memory[1], PREDICATES));
+      finish_run();
+    end
+    count = int'(apb_memory[2]);
     note($sformatf("APB list %s: %0d accesses", name, count));
     for (int i = 0; i < count; i++) begin
       int at;
-      at = 2 + 5 * i;
+      at = 3 + 5 * i;
       apb_check(apb_memory[at][0], apb_memory[at + 1][11:0], apb_memory[at + 2], apb_memory[at][1],
                 apb_memory[at + 3], apb_memory[at + 4]);
       if (apb_memory[at][0]) register_shadow[apb_memory[at + 1][11:2]] = 'x;
     end
+  endtask
+
+  // Write the top predicate, then check that the one above it is unmapped
+  task automatic check_predicate_range();
+    logic [11:0] top;
+    logic [11:0] above;
+    for (int word = 0; word < PRED_WORDS; word++) begin
+      top = ADDR_PRED_BASE + 12'(PRED_STRIDE * (PREDICATES - 1) + 4 * word);
+      above = ADDR_PRED_BASE + 12'(PRED_STRIDE * PREDICATES + 4 * word);
+      apb_write(top, 32'h0);
+      apb_check(1'b1, above, 32'hFFFF_FFFF, 1'b1, 32'h0, 32'h0);
+      apb_check(1'b0, above, 32'h0, 1'b1, 32'h0, 32'h0);
+    end
+    note($sformatf("predicate %0d written, predicate %0d refused with PSLVERR", PREDICATES - 1,
+                   PREDICATES));
   endtask
 
   // Cases
@@ -607,6 +630,11 @@ module tse_tb;
     $readmemh({"tests/cases/", name, ".setup.hex"}, setup_memory);
     if (setup_memory[0] !== SETUP_MAGIC) begin
       fail($sformatf("case %s: setup file missing or unreadable", name));
+      finish_run();
+    end
+    if (setup_memory[SETUP_PREDICATES_AT] !== 32'(PREDICATES)) begin
+      fail($sformatf("case %s was generated for %0d predicates, the RTL has %0d", name,
+                     setup_memory[SETUP_PREDICATES_AT], PREDICATES));
       finish_run();
     end
     case_lane_enable = setup_memory[1];
@@ -814,7 +842,8 @@ module tse_tb;
       say($sformatf("FIGURE scan_bytes_per_kcycle %0d", figure));
       say($sformatf("FIGURE steady_start_ns %0d", longint'(measure_start_time)));
       say($sformatf("FIGURE steady_end_ns %0d", longint'(measure_end_time)));
-      if (figure < 32000) say("throughput is below the specification's minimum of 32000");
+      if (figure < 32000)
+        fail($sformatf("throughput %0d is below the specification's minimum of 32000", figure));
     end
   endtask
 
@@ -878,6 +907,7 @@ module tse_tb;
     fill_idle_percent = 5;
     run_case("errors");
     run_case("straddle");
+    run_case("stamps");
   endtask
 
   task automatic test_drift();
@@ -916,6 +946,7 @@ module tse_tb;
 
   task automatic test_config();
     run_apb_list("apb_idle");
+    check_predicate_range();
     load_case("basic");
     program_case();
     match_ready_mode = READY_LOW;

@@ -59,7 +59,8 @@ def main():
     bench_passed = "BENCH PASS" in output and "BENCH FAIL" not in output
 
     # report each phase of the read edge
-    rows = re.findall(r"LATENCY phase (\d) records (\d+) capture (-?\d+) port (-?\d+)", output)
+    rows = re.findall(r"LATENCY phase (\d) records (\d+) clean (\d+) capture (-?\d+) "
+                      r"port (-?\d+) all (-?\d+)", output)
     summary = re.search(r"LATENCY worst (\S+) limit \d+ errors (\d+)", output)
     if not rows or not summary:
         print(output[-3000:])
@@ -67,10 +68,13 @@ def main():
         return 1
     print("Edges from the SRAM's read-address edge; the phase is the divider count before it "
           "(3: the read edge is a clk_seq edge).")
-    print(f"{'phase':>6} {'records':>8} {'to capture':>11} {'to match port':>14}")
-    for phase, records, capture, port in rows:
+    print("Worst figures over records without contention, and to capture over all records.")
+    print(f"{'phase':>6} {'records':>8} {'clean':>6} {'to capture':>11} {'to match port':>14} "
+          f"{'all records':>12}")
+    for phase, records, clean, capture, port, every in rows:
         capture_text = capture if int(capture) >= 0 else "-"
-        print(f"{phase:>6} {records:>8} {capture_text:>11} {port:>14}")
+        every_text = every if int(every) >= 0 else "-"
+        print(f"{phase:>6} {records:>8} {clean:>6} {capture_text:>11} {port:>14} {every_text:>12}")
 
     # judge
     failed = False
@@ -80,8 +84,8 @@ def main():
     if int(summary.group(2)):
         print(f"latency: {summary.group(2)} target records were not seen")
         failed = True
-    if any(int(records) == 0 for _, records, _, _ in rows):
-        print("latency: a clk_seq phase has no record")
+    if any(int(clean) == 0 for _, _, clean, _, _, _ in rows):
+        print("latency: a clk_seq phase has no record without contention")
         failed = True
     if summary.group(1) == "unmeasured":
         print("latency: the sequence unit's capture is not probed; define LATENCY_CAPTURE and "
