@@ -61,6 +61,7 @@ module tse_cfg_bus #(
     wire                  access;
     wire [6:0]            pred_offset;
     wire [1:0]            rule;
+    integer               index;
     wire                  is_ctrl;
     wire                  is_lane_en;
     wire                  is_status;
@@ -147,12 +148,14 @@ module tse_cfg_bus #(
             read_value = match_count;
         if (is_result_count)
             read_value = result_count;
-        if (is_rule && req_addr[1:0] == 2'd0)
-            read_value[PREDICATES-1:0] = rule_a_sel[rule*PREDICATES +: PREDICATES];
-        if (is_rule && req_addr[1:0] == 2'd1)
-            read_value[PREDICATES-1:0] = rule_b_sel[rule*PREDICATES +: PREDICATES];
-        if (is_rule && req_addr[1:0] == 2'd2)
-            read_value = rule_window[rule*32 +: 32];
+        for (index = 0; index < 4; index = index + 1) begin
+            if (is_rule && rule == index && req_addr[1:0] == 2'd0)
+                read_value[PREDICATES-1:0] = rule_a_sel[index*PREDICATES +: PREDICATES];
+            if (is_rule && rule == index && req_addr[1:0] == 2'd1)
+                read_value[PREDICATES-1:0] = rule_b_sel[index*PREDICATES +: PREDICATES];
+            if (is_rule && rule == index && req_addr[1:0] == 2'd2)
+                read_value = rule_window[index*32 +: 32];
+        end
     end
 
     // Response registers
@@ -181,12 +184,15 @@ module tse_cfg_bus #(
                 pred_en <= req_wdata[PREDICATES-1:0];
             if (is_report_mask)
                 report_mask <= req_wdata[PREDICATES-1:0];
-            if (is_rule && req_addr[1:0] == 2'd0)
-                rule_a_sel[rule*PREDICATES +: PREDICATES] <= req_wdata[PREDICATES-1:0];
-            if (is_rule && req_addr[1:0] == 2'd1)
-                rule_b_sel[rule*PREDICATES +: PREDICATES] <= req_wdata[PREDICATES-1:0];
-            if (is_rule && req_addr[1:0] == 2'd2)
-                rule_window[rule*32 +: 32] <= req_wdata;
+            // Write the addressed rule word, with a constant select for each rule
+            for (index = 0; index < 4; index = index + 1) begin
+                if (is_rule && rule == index && req_addr[1:0] == 2'd0)
+                    rule_a_sel[index*PREDICATES +: PREDICATES] <= req_wdata[PREDICATES-1:0];
+                if (is_rule && rule == index && req_addr[1:0] == 2'd1)
+                    rule_b_sel[index*PREDICATES +: PREDICATES] <= req_wdata[PREDICATES-1:0];
+                if (is_rule && rule == index && req_addr[1:0] == 2'd2)
+                    rule_window[index*32 +: 32] <= req_wdata;
+            end
         end
     end
 
