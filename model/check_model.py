@@ -51,7 +51,7 @@ def check_cases():
     print("round trip of the clean generated cases")
     for builder in (gen_cases.case_workload, gen_cases.case_straddle, gen_cases.case_drift,
                     gen_cases.case_ties, gen_cases.case_rules_a, gen_cases.case_rules_b,
-                    gen_cases.case_stamps):
+                    gen_cases.case_stamps, gen_cases.case_edges, gen_cases.case_restart):
         case = builder()
         window = case.finish()
         for lane, trace in enumerate(window.lanes):
@@ -65,6 +65,24 @@ def check_cases():
     check(case.beats[2][128][0] == 2, "straddle lane 2: segment 1 pointer is not 2")
     check(case.beats[3][128][0] == 63, "straddle lane 3: segment 1 pointer is not 63")
     check(len(case.beats[0]) == 257, "straddle lane 0: last segment is not one beat")
+
+    # the edges case opens segment 1 with a delta record and ends on a whole segment
+    case = gen_cases.case_edges()
+    window = case.finish()
+    check(window.status >> 6 == 0, f"edges case: LANE_ERROR 0x{window.status >> 6:x}")
+    for lane, beats in enumerate(case.beats):
+        pointer = beats[128][0]
+        check(0 < pointer < 64 and beats[128][pointer] >> 6 == 0,
+              f"edges lane {lane}: segment 1 does not open with a delta record")
+        check(len(beats) == 256, f"edges lane {lane}: {len(beats)} beats, not two whole segments")
+        last = gen_cases.position_of(1, 126, 63)
+        encoder = case.encoders[lane]
+        check(last in encoder.headers and encoder.stream[last] == 0x3F,
+              f"edges lane {lane}: no 64-byte record from (126, 63)")
+
+    # the restart case runs on the reset configuration, so START can be its first access
+    case = gen_cases.case_restart()
+    check(case.config == Config(), "restart case: configuration is not the reset state")
 
 
 def check_format_errors():

@@ -10,7 +10,8 @@ from engine import LANES, PREDICATES, Config, Predicate, Rule, run_window
 from registers import (CTRL, ID, LANE_EN, MATCH_COUNT, PARAM, PRED_EN, REPORT_MASK,
                        RESULT_COUNT, STATUS, RegisterFile, config_writes,
                        predicate_address, rule_address)
-from trace_format import HEADER_LIMIT, MIN_LENGTH, PAYLOAD_BYTES, LaneEncoder, beat_hex
+from trace_format import (HEADER_LIMIT, KIND_DELTA, MIN_LENGTH, PAYLOAD_BYTES, SEGMENT_BLOCKS,
+                          LaneEncoder, beat_hex)
 
 COMMAND = "python3 model/gen_cases.py"
 SETUP_MAGIC = 0x4D540001
@@ -446,6 +447,57 @@ def case_stamps():
     return case
 
 
+def end_on_whole_segment(case, lane, segments, ts_of, tlp_of, length_of):
+    """Ends a lane's data with its last segment whole and no end-of-data marker.
+
+    A 64-byte record from (126, 63) ends on the last byte of block 127, so the decoder
+    reaches the end of the segment with no header left to read."""
+    encoder = case.encoders[lane]
+    advance_to(encoder, position_of(segments - 1, 126, 63), ts_of, tlp_of, length_of)
+    encoder.add(ts_of(encoder), 64, tlp_of())
+    case.truncate[lane] = lambda encoder, beats: segments * SEGMENT_BLOCKS
+
+
+def case_edges():
+    case = Case("edges", 1313, "segments that open with a delta record, lanes that end on a whole segment")
+    config = traffic_config()
+    config.predicates[TOP] = field_predicate({0: (0x12, 0xFF)})
+    config.pred_enable |= 1 << TOP
+    config.report_mask |= 1 << TOP
+    case.config = config
+    rng = case.rng
+    event_tlp = lambda: code_tlp(rng, 0x12) if rng.random() < 0.25 else tlp_bytes(rng)
+    length_of = lambda: rng.choice([4, 8, 12, 16, 24, 32, 48, 64])
+
+    for lane in range(LANES):
+        encoder = case.encoders[lane]
+
+        # segment 0 keeps its stamps below the first stamp of segment 1
+        early_ts = lambda encoder, base=10 + lane: base + encoder.position // 256
+        if lane % 2 == 0:
+            while encoder.position < 2500 + 1500 * lane:
+                encoder.add(early_ts(encoder), length_of(), event_tlp())
+            encoder.break_segment(offset=20 + 12 * lane)
+        else:
+            advance_to(encoder, HEADER_LIMIT, early_ts, event_tlp, length_of)
+
+        # segment 1 opens with a 64-byte delta record, which expands from 0
+        opener_ts = 200 + 9 * lane
+        encoder.add(opener_ts, 64, code_tlp(rng, 0x12), kind=KIND_DELTA)
+        late_ts = lambda encoder, base=opener_ts: base + (encoder.position - HEADER_LIMIT) // 128
+        end_on_whole_segment(case, lane, 2, late_ts, event_tlp, length_of)
+    return case
+
+
+def case_restart():
+    case = Case("restart", 1414, "a few blocks per lane on the reset configuration")
+    rng = case.rng
+    for lane in range(LANES):
+        fill_lane(case, lane, 70 * (lane + 2), 5000 + 3 * lane,
+                  lambda encoder: rng.choice([4, 12, 20, 32, 64]), ticks_per_byte=1)
+    return case
+
+
 def case_disabled():
     case = Case("disabled", 808, "lane 2 disabled, lane 3 enabled without records")
     config = traffic_config("Cpl_TC", "tag_BE")
@@ -675,7 +727,7 @@ def main():
 
     builders = [case_workload, case_basic, case_pressure, case_straddle, case_errors,
                 case_drift, case_ties, case_disabled, case_rules_a, case_rules_b, case_latency,
-                case_stamps]
+                case_stamps, case_edges, case_restart]
     basic_config = None
     for builder in builders:
         case = builder()

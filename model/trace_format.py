@@ -73,6 +73,12 @@ class LaneEncoder:
         """Payload bytes left before the next header would fall in block 127."""
         return HEADER_LIMIT - self.position % HEADER_LIMIT
 
+    def carried_ts(self):
+        """The timestamp that a delta record at the current position adds to."""
+        if self.position // HEADER_LIMIT != self.last_segment:
+            return 0
+        return self.last_ts
+
     def next_kind(self, ts):
         segment = self.position // HEADER_LIMIT
         delta = ts - self.last_ts
@@ -80,8 +86,9 @@ class LaneEncoder:
             return KIND_FULL
         return KIND_DELTA
 
-    def add(self, ts, length, tlp, header=None):
-        kind = self.next_kind(ts)
+    def add(self, ts, length, tlp, header=None, kind=None):
+        if kind is None:
+            kind = self.next_kind(ts)
         length = max(length, MIN_LENGTH[kind])
         if not 4 <= length <= 64:
             raise ValueError(f"record length {length}")
@@ -89,7 +96,10 @@ class LaneEncoder:
         if kind == KIND_FULL:
             body = (ts & TS_MASK).to_bytes(6, "little")
         else:
-            body = bytes([ts - self.last_ts])
+            delta = ts - self.carried_ts()
+            if not 0 <= delta <= MAX_DELTA:
+                raise ValueError(f"delta {delta} out of range")
+            body = bytes([delta])
         tlp_count = length - TLP_OFFSET[kind]
         tlp_bytes = bytes(tlp[:tlp_count]).ljust(tlp_count, b"\0")
         if header is None:

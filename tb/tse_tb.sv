@@ -17,6 +17,7 @@ module tse_tb;
   localparam real GUARD_NS = 0.1;
   localparam real PCLK_HALF_NS = 10.0;
   localparam real SCAN_HALF_NS = 20.0;
+  localparam int PHASE_STEPS = 20;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -174,6 +175,10 @@ module tse_tb;
   longint unsigned cycle = 0;
   bit search_clock_on = 1'b1;
   bit apb_clock_on = 1'b1;
+  real pclk_stretch_ns = 0.0;
+  realtime pclk_rise_time = 0;
+  realtime search_edge_time = 0;
+  realtime search_period = 0;
   event search_tick;
   event apb_before;
   event apb_after;
@@ -274,11 +279,13 @@ module tse_tb;
     #(pclk_offset_ns);
     forever begin
       wait (apb_clock_on);
-      #(PCLK_HALF_NS - GUARD_NS);
+      #(PCLK_HALF_NS - GUARD_NS + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
       if (!presetn && apb_pready !== 1'b0 && $time > 100) fail("apb_pready high while presetn is low");
       -> apb_before;
       #(GUARD_NS);
       pclk = 1'b1;
+      pclk_rise_time = $realtime;
       #(GUARD_NS);
       -> apb_after;
       #(PCLK_HALF_NS - GUARD_NS);
@@ -296,6 +303,8 @@ module tse_tb;
     end
     strobe_count = (strobe_count + 1) % 4;
     cycle++;
+    if (search_edge_time > 0) search_period = $realtime - search_edge_time;
+    search_edge_time = $realtime;
   endfunction
 
   // Drive the chip's phase source: a strobe in the cycle before every fourth edge
@@ -788,8 +797,27 @@ module tse_tb;
     apb_check(1'b0, ADDR_PARAM, 32'h0, 1'b0, PARAM_VALUE, 32'hFFFF_FFFF);
   endtask
 
+  // Start a case that runs on the reset configuration, so that START can be the first access
+  task automatic restart_window();
+    int count;
+    count = int'(setup_memory[9]);
+    for (int i = 0; i < count; i++) begin
+      logic [11:0] address;
+      address = setup_memory[SETUP_CONFIG_AT + 2 * i][11:0];
+      if (register_shadow[address[11:2]] !== setup_memory[SETUP_CONFIG_AT + 2 * i + 1]) begin
+        fail($sformatf("case %s writes 0x%03h, so START cannot be the first access", case_name,
+                       address));
+        finish_run();
+      end
+    end
+    start_window();
+    finish_window();
+  endtask
+
   // Assert rst_n while a STATUS read waits, then check the APB side during the reset
-  task automatic search_reset_pulse(input int hold_cycles, input int release_phase);
+  // With a restart case, the first access after the release is the START of that case.
+  task automatic search_reset_pulse(input int hold_cycles, input int release_phase,
+                                    input string restart_case);
     logic [31:0] read_data;
     bit error;
     bit dropped;
@@ -806,6 +834,9 @@ module tse_tb;
     if (dropped || !error) fail("access waiting when rst_n asserted did not end with PSLVERR");
     abandon_window();
 
+    // the reset dropped the old window's beats, so the next case can be loaded now
+    if (restart_case != "") load_case(restart_case);
+
     // APB keeps working during the reset
     apb_check(1'b0, ADDR_ID, 32'h0, 1'b0, ID_VALUE, 32'hFFFF_FFFF);
     apb_check(1'b0, ADDR_STATUS, 32'h0, 1'b1, 32'h0, 32'h0);
@@ -821,9 +852,77 @@ module tse_tb;
 
     // an access in the first pclk cycle after the release is seen
     repeat (2) @(search_tick);
-    apb_check(1'b0, ADDR_STATUS, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
-    apb_check(1'b0, ADDR_LANE_EN, 32'h0, 1'b0, LANE_EN_RESET, 32'hFFFF_FFFF);
-    apb_check(1'b0, ADDR_MATCH_COUNT, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+    if (restart_case != "") begin
+      restart_window();
+    end else begin
+      apb_check(1'b0, ADDR_STATUS, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+      apb_check(1'b0, ADDR_LANE_EN, 32'h0, 1'b0, LANE_EN_RESET, 32'hFFFF_FFFF);
+      apb_check(1'b0, ADDR_MATCH_COUNT, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Pulse rst_n while idle. The release falls in the cycle after a clk_srch edge that the
+  // divider leaves at divider_count and that the next pclk edge follows by phase_ns.
+  task automatic aligned_reset_pulse(input real phase_ns, input int divider_count);
+    int ahead;
+    realtime release_edge;
+    realtime rise;
+    real stretch;
+    real measured;
+    rst_n = 1'b0;
+    reset_shadow();
+    repeat (3) @(search_tick);
+
+    // pick an edge at least 25 ns ahead, past the next pclk edge
+    @(apb_after);
+    ahead = 1;
+    release_edge = search_edge_time + search_period;
+    while (release_edge < $realtime + 25.0 || (phase_count + ahead) % 4 != divider_count) begin
+      ahead++;
+      release_edge += search_period;
+    end
+
+    // stretch the next pclk low phase to move the pclk edges to the chosen phase
+    rise = pclk_rise_time + 2.0 * PCLK_HALF_NS;
+    stretch = release_edge + phase_ns - rise;
+    stretch -= 2.0 * PCLK_HALF_NS * $floor(stretch / (2.0 * PCLK_HALF_NS));
+    pclk_stretch_ns = stretch;
+
+    // release in the cycle after that edge, and measure the phase reached
+    repeat (ahead) @(search_tick);
+    if (phase_count != divider_count) fail("rst_n release missed its divider count");
+    release_edge = search_edge_time;
+    fork
+      begin
+        wait_random_time(0.3, period_ns - 2.0 * GUARD_NS - 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        measured = $realtime - release_edge;
+      end
+    join
+    if (measured > phase_ns + 0.01 || measured < phase_ns - 0.01)
+      fail($sformatf("pclk edge %0.3f ns after the clk_srch edge, expected %0.3f ns",
+                     measured, phase_ns));
+    repeat (2) @(search_tick);
+  endtask
+
+  // START as the first access after each release, at pclk phases 1 ns apart and both
+  // divider parities. The credits that a lane returns just after its reset must not land
+  // on top of the counters that START loads.
+  task automatic restart_sweep(input string name);
+    load_case(name);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        real phase_ns;
+        phase_ns = (real'(step) + 0.5) * 2.0 * PCLK_HALF_NS / real'(PHASE_STEPS);
+        aligned_reset_pulse(phase_ns, parity);
+        note($sformatf("rst_n released with pclk %0.1f ns after clk_srch, divider count %0d",
+                       phase_ns, parity));
+        restart_window();
+      end
+    end
   endtask
 
   // Tests
@@ -853,7 +952,9 @@ module tse_tb;
     program_case();
     start_window();
     wait_beats(total_beats * 2 / 5);
-    search_reset_pulse(random_range(RANDOM_TEST, 3, 20), random_range(RANDOM_TEST, 0, 3));
+    search_reset_pulse(random_range(RANDOM_TEST, 3, 20), random_range(RANDOM_TEST, 0, 3),
+                       "restart");
+    restart_sweep("restart");
     run_case("basic");
   endtask
 
@@ -908,6 +1009,7 @@ module tse_tb;
     run_case("errors");
     run_case("straddle");
     run_case("stamps");
+    run_case("edges");
   endtask
 
   task automatic test_drift();
@@ -940,7 +1042,7 @@ module tse_tb;
     start_window();
     wait_beats(total_beats / 3);
     release_phase = random_range(RANDOM_TEST, 0, 3);
-    search_reset_pulse(random_range(RANDOM_TEST, 1, 9), release_phase);
+    search_reset_pulse(random_range(RANDOM_TEST, 1, 9), release_phase, "");
     run_case("basic");
   endtask
 
