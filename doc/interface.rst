@@ -353,7 +353,9 @@ An access ends with ``apb_pslverr`` high, and no effect, when:
   register while ``STATUS.BUSY`` is 1 (configuration is written only while idle, so the
   configuration paths keep single-cycle timing);
 * it needs the search domain while ``rst_n`` holds it in reset, or ``rst_n`` asserts while
-  the access waits. The pclk side then drops the request, and the search domain, once out of
+  the access waits. An access that starts in reset waits up to seven pclk cycles for the
+  search domain, which covers the synchronizers, and is served if the search domain has
+  left reset by then. The pclk side then drops the request, and the search domain, once out of
   reset, takes no request until it has seen the request line low, so the access is never
   replayed. A write that the search domain had already done before the reset is lost with
   the rest of its state.
