@@ -230,7 +230,9 @@ neighbours on the same root therefore share one phase, whatever the reset histor
 ``phase_fill`` and ``phase_match`` are clk_srch register outputs that show the phase in use,
 so that a neighbour or a test can check it. Until the first ``phase_sync`` strobe the phase is
 undefined; the chip must pulse ``phase_sync`` at least once after power-up, before
-``rst_n`` is released. A periodic strobe every fourth cycle is the expected use.
+``rst_n`` is released. A periodic strobe every fourth cycle is the expected use. While ``phase_sync`` is held
+high the counter stays at 0 and clk_fill and clk_seq stop; they resume on the new phase
+after it falls.
 
 APB registers
 -------------

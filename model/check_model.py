@@ -80,6 +80,39 @@ def check_cases():
         check(last in encoder.headers and encoder.stream[last] == 0x3F,
               f"edges lane {lane}: no 64-byte record from (126, 63)")
 
+    # the held case stops lanes 0 and 2 at their segment ends behind lane 1
+    case = gen_cases.case_held()
+    window = case.finish()
+    check(window.status >> 6 == 0b0001, f"held case: LANE_ERROR 0x{window.status >> 6:x}")
+    for lane in range(3):
+        check(same_records(window.lanes[lane].records, case.encoders[lane].records),
+              f"held lane {lane}: records differ")
+    check(len(case.beats[0]) == 129 and case.beats[0][128][0] == 0,
+          "held lane 0: segment 1 is not block 127 alone without a header")
+    check(gen_cases.position_of(0, 126, 63) in case.encoders[0].headers,
+          "held lane 0: no record from (126, 63)")
+    check(case.beats[2][128][0] < 64 and case.beats[2][129][0] >= 64,
+          "held lane 2: segment 1 pointers are not valid in block 0 and out of range after it")
+    counts = [sum(1 for match in window.merged if match.record.lane == lane) for lane in range(4)]
+    check(counts == [gen_cases.FIFO_HOLD, 0, gen_cases.FIFO_HOLD, 0], f"held case: matches {counts}")
+    slow = max(record.ts for record in window.lanes[1].records)
+    check(all(match.record.ts > slow for match in window.merged),
+          "held case: a match is not stamped after every record of lane 1")
+
+    # the basic case writes and uses the top predicate
+    config = gen_cases.case_basic().config
+    top = PREDICATES - 1
+    check(config.pred_enable >> top & 1 and config.report_mask >> top & 1
+          and config.predicates[top].mask != 0, "basic case: the top predicate is not in use")
+
+    # the stamps case has delta records that differ from its length predicate in len_m1 bit 3 alone
+    case = gen_cases.case_stamps()
+    window = case.finish()
+    predicate = case.config.predicates[gen_cases.traffic_index("CfgWr0")]
+    near = [record for trace in window.lanes for record in trace.records
+            if (record.key ^ predicate.value) & predicate.mask == 1 << 67]
+    check(len(near) > 10, f"stamps case: {len(near)} records one len_m1 bit from the length predicate")
+
     # the restart case runs on the reset configuration, so START can be its first access
     case = gen_cases.case_restart()
     check(case.config == Config(), "restart case: configuration is not the reset state")
@@ -87,8 +120,17 @@ def check_cases():
 
 def check_format_errors():
     print("format errors")
-    window = gen_cases.case_errors().finish()
+    case = gen_cases.case_errors()
+    window = case.finish()
     check(window.status >> 6 == 0b1011, f"errors case: LANE_ERROR 0x{window.status >> 6:x}")
+
+    # lane 1 ends in segment 2 inside a reported record, which is dropped
+    cut = case.encoders[1].records[-1]
+    check(len(case.beats[1]) == 262, f"errors lane 1: {len(case.beats[1])} beats, not 262")
+    check(hit_vector(cut, case.config) & case.config.report_mask != 0,
+          "errors lane 1: the cut record is not reported")
+    check(all(record.ts != cut.ts for record in window.lanes[1].records),
+          "errors lane 1: the cut record was decoded")
 
     # a pointer of 0 in block 0 starts the segment at (1, 1)
     rng = random.Random(3)

@@ -184,6 +184,9 @@ TRAFFIC_PREDICATES = {
 }
 TOP = PREDICATES - 1
 
+# Match FIFO entries at which a lane stops retiring records
+FIFO_HOLD = 7
+
 
 def traffic_index(name):
     """Index of a traffic predicate, or None where this build has too few predicates."""
@@ -248,6 +251,12 @@ def case_workload():
 def case_basic():
     case = Case("basic", 202, "one segment and a short one per lane, moderate matches")
     case.config = traffic_config("Cpl_TC", "tag_BE")
+
+    # use the top predicate, so that a refused write to it while busy would change results
+    case.config.predicates[TOP] = field_predicate(TRAFFIC_PREDICATES["Cpl_TC"])
+    case.config.pred_enable |= 1 << TOP
+    case.config.report_mask |= 1 << TOP
+
     mix = dict(TRAFFIC_MIX, Cpl=80, MsgD=40, CfgWr0=40)
     for lane in range(LANES):
         end = HEADER_LIMIT + 1500 + 300 * lane
@@ -337,7 +346,14 @@ def case_errors():
     encoder = case.encoders[1]
     encoder.garbage_pointers = True
     encoder.corrupt_pointer(1, 200)
-    fill_lane(case, 1, 2 * HEADER_LIMIT + 300, 60, length_of, tlp_of)
+    fill_lane(case, 1, 2 * HEADER_LIMIT + 20, 60, length_of, tlp_of)
+
+    # lane 1: 64-byte records into the last block of segment 2, then a reported record
+    # that runs past the last beat, which the lane must drop
+    ts_of = lambda encoder: 60 + encoder.position
+    advance_to(encoder, position_of(2, 5, 10), ts_of, tlp_of, lambda: 64)
+    encoder.add(ts_of(encoder), 64, tlp_bytes(rng, "MsgD"))
+    case.truncate[1] = lambda encoder, beats: 2 * SEGMENT_BLOCKS + 6
 
     # lane 2: an end marker closes segment 0 early, segment 1 opens at (0, 11)
     encoder = case.encoders[2]
@@ -434,6 +450,12 @@ def case_stamps():
     config.predicates[TOP] = field_predicate({8: (0x40, 0xC0)})
     config.pred_enable |= 1 << TOP
     config.report_mask |= 1 << TOP
+
+    # count delta records of 9 to 16 bytes, unreported. Delta records of 7 and 8 bytes
+    # miss the value in len_m1 bit 3 alone.
+    length = traffic_index("CfgWr0")
+    config.predicates[length] = field_predicate({8: (0x08, 0xF8)})
+    config.report_mask &= ~(1 << length)
     case.config = config
     rng = case.rng
 
@@ -486,6 +508,48 @@ def case_edges():
         encoder.add(opener_ts, 64, code_tlp(rng, 0x12), kind=KIND_DELTA)
         late_ts = lambda encoder, base=opener_ts: base + (encoder.position - HEADER_LIMIT) // 128
         end_on_whole_segment(case, lane, 2, late_ts, event_tlp, length_of)
+    return case
+
+
+def case_held():
+    case = Case("held", 1515, "matches held behind a slow lane across segment ends")
+    config = case.config
+    config.predicates[0] = field_predicate({0: (0x12, 0xFF)})
+    config.pred_enable = 0x1
+    config.report_mask = 0x1
+    config.lane_enable = 0b0111
+    rng = case.rng
+    quiet_tlp = lambda: code_tlp(rng, rng.randrange(0, 0x10))
+    length_of = lambda: rng.choice([4, 8, 12, 20, 32])
+
+    def matches_before(encoder, target, ts_of):
+        """Ends with as many matches as stop the lane's loop, the last one just before target."""
+        advance_to(encoder, target - 8 * FIFO_HOLD, ts_of, quiet_tlp, length_of)
+        for _ in range(FIFO_HOLD):
+            encoder.add(ts_of(encoder), 8, code_tlp(rng, 0x12))
+
+    # lane 1: two segments without matches, stamped before every match of lanes 0 and 2,
+    # so that those lanes keep their matches until lane 1 is done
+    encoder = case.encoders[1]
+    while encoder.position < 2 * HEADER_LIMIT + 500:
+        encoder.add(10 + encoder.position // 64, length_of(), quiet_tlp())
+
+    # lane 0: the loop stops just past a 64-byte record from (126, 63), while the window
+    # takes all of segment 1, which is block 127 alone and holds no header
+    encoder = case.encoders[0]
+    ts_of = lambda encoder: 100000 + encoder.position
+    matches_before(encoder, position_of(0, 126, 63), ts_of)
+    encoder.add(ts_of(encoder), 64, quiet_tlp())
+    case.truncate[0] = lambda encoder, beats: SEGMENT_BLOCKS + 1
+
+    # lane 2: the loop stops at the start of segment 1, which an end marker opened early;
+    # pointers after block 0 are out of range and must be ignored
+    encoder = case.encoders[2]
+    encoder.garbage_pointers = True
+    ts_of = lambda encoder: 200000 + encoder.position
+    matches_before(encoder, 3000, ts_of)
+    encoder.break_segment(offset=30)
+    fill_lane(case, 2, HEADER_LIMIT + 1500, 200000, lambda encoder: length_of(), quiet_tlp)
     return case
 
 
@@ -697,6 +761,7 @@ def apb_vectors(basic_config):
                           (rule_address(0, 0), 0xFF), (rule_address(2, 1), 0),
                           (rule_address(3, 2), 1), (predicate_address(0, 0), 0),
                           (predicate_address(1, 3), 0), (predicate_address(4, 5), 0xFF),
+                          (predicate_address(TOP, 3), 0),
                           (ID, 0), (STATUS, 0), (predicate_address(PREDICATES, 0), 1)):
         busy.append(apb_entry(registers, True, address, data))
     for address in (LANE_EN, PRED_EN, REPORT_MASK, rule_address(0, 0), rule_address(2, 1),
@@ -727,7 +792,7 @@ def main():
 
     builders = [case_workload, case_basic, case_pressure, case_straddle, case_errors,
                 case_drift, case_ties, case_disabled, case_rules_a, case_rules_b, case_latency,
-                case_stamps, case_edges, case_restart]
+                case_stamps, case_edges, case_held, case_restart]
     basic_config = None
     for builder in builders:
         case = builder()

@@ -59,5 +59,19 @@ to 3. Written with a loop over the rules, the check passed at the top with 26 of
 nothing that the merge reads within the specification's legal stimulus: the merge ignores
 lane words until the window is active, and START is refused while a window runs.
 
-The lane's own mutant draw (``signoff/tse_lane.toml``) caught 25 of 30, one short of the
-bar; its survivors are listed in ``signoff/pending`` until the bench answers them.
+Three more tests (window restarts swept over pclk phase right after a search reset, and an
+edges case with a segment that opens with a 64-byte delta record and a last segment that
+ends in a record from block 126 without an end marker) raised the top's score to 27 of 30
+and 19 of 20. The survivors left at the top, 0, 24, 30 and control 98, change no output
+under any legal input: the merge ignores lane words until the window is active; a beat is
+never buffered at START; the value loaded into ``scan_back`` at window start is never read;
+and two block wraps in one cycle would need more than the window's 64 bytes.
+
+The lane's own mutant draw (``signoff/tse_lane.toml``) caught 25 of 30 at first, one short
+of the bar. Tests for each survivor (a predicate counting records that differ from others
+only in ``len_m1`` bit 3, a written and reported top predicate, a lane ending inside a
+64-byte record in an even segment, a held case that stops two lanes with seven matches at a
+segment end, and beat bursts around a held ``phase_sync``) raised it to 30 of 30 and 17 of
+20. Control survivors 92, 97 and 104 change no output: the SRAM does nothing at an edge
+with both enables low, START clears ``scan_half`` before the reader uses it, and outside
+the WAIT state the segment's start flag is always clear.

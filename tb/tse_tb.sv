@@ -32,8 +32,8 @@ module tse_tb;
   logic clk_srch = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic phase_sync = 1'b0;
   wire phase_fill;
   wire phase_match;
@@ -169,6 +169,7 @@ module tse_tb;
   bit phase_known = 1'b0;
   int strobe_count = 0;
   int stray_strobes = 0;
+  int held_strobes = 0;
   bit edge_fill = 1'b0;
   bit edge_seq = 1'b0;
   bit phase_check_on = 1'b0;
@@ -180,6 +181,7 @@ module tse_tb;
   realtime search_edge_time = 0;
   realtime search_period = 0;
   event search_tick;
+  event fill_tick;
   event apb_before;
   event apb_after;
 
@@ -196,7 +198,11 @@ module tse_tb;
   bit fill_enable = 1'b0;
   bit start_issued = 1'b0;
   int fill_idle_percent = 0;
+  bit fill_paused = 1'b0;
   int fill_next_lane = 0;
+  int burst_lane = 0;
+  int burst_left = 0;
+  bit burst_cut = 1'b0;
   int lane_sent [LANES] = '{0, 0, 0, 0};
   bit lane_finished [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int beats_accepted = 0;
@@ -310,7 +316,10 @@ module tse_tb;
   // Drive the chip's phase source: a strobe in the cycle before every fourth edge
   function automatic void drive_phase_sync();
     phase_sync = strobe_count == 3;
-    if (stray_strobes > 0 && !phase_sync && (phase_count == 0 || phase_count == 2)) begin
+    if (held_strobes > 0) begin
+      phase_sync = 1'b1;
+      held_strobes--;
+    end else if (stray_strobes > 0 && !phase_sync && (phase_count == 0 || phase_count == 2)) begin
       phase_sync = 1'b1;
       stray_strobes--;
       note($sformatf("stray phase_sync strobe at divider count %0d", phase_count));
@@ -371,7 +380,10 @@ module tse_tb;
 
   function automatic void after_search_edge();
     drive_phase_sync();
-    if (edge_fill) drive_fill();
+    if (edge_fill) begin
+      drive_fill();
+      -> fill_tick;
+    end
     if (edge_seq) drive_match_ready();
   endfunction
 
@@ -427,7 +439,18 @@ module tse_tb;
   function automatic void drive_fill();
     int lane;
     lane = -1;
-    if (fill_enable && rst_n === 1'b1 && random_range(RANDOM_FILL, 0, 99) >= fill_idle_percent) begin
+
+    // a burst serves one lane at every clk_fill edge and ends early if its ready falls
+    if (burst_left > 0 && rst_n === 1'b1) begin
+      if (fill_ready[burst_lane] === 1'b1 && lane_sent[burst_lane] < lane_beats[burst_lane]) begin
+        lane = burst_lane;
+        burst_left--;
+      end else begin
+        burst_left = 0;
+        burst_cut = 1'b1;
+      end
+    end else if (fill_enable && !fill_paused && rst_n === 1'b1
+                 && random_range(RANDOM_FILL, 0, 99) >= fill_idle_percent) begin
       for (int i = 0; i < LANES; i++) begin
         int candidate;
         candidate = (fill_next_lane + i) % LANES;
@@ -781,6 +804,9 @@ module tse_tb;
   endtask
 
   task automatic power_up();
+    // Assert both resets with an edge before the first clock edge, so that
+    // every register is reset from any start state before a clock samples it
+    #1;
     rst_n = 1'b0;
     presetn = 1'b0;
     reset_shadow();
@@ -925,6 +951,38 @@ module tse_tb;
     end
   endtask
 
+  // Offer beats to one lane on consecutive clk_fill edges while the others wait
+  task automatic fill_burst(input int lane, input int beats, output bit whole);
+    while (fill_ready[lane] !== 1'b1) @(search_tick);
+    burst_lane = lane;
+    burst_cut = 1'b0;
+    burst_left = beats;
+    while (burst_left > 0) @(search_tick);
+    whole = !burst_cut;
+  endtask
+
+  // Hold phase_sync high while a lane writes two beats, so that both entries free up
+  // within one stretched clk_fill period. After a pause every entry is free again, and
+  // the lane must take three beats back to back, or a credit was lost.
+  task automatic held_strobe_burst(input int lane);
+    bit whole;
+    fill_burst(lane, 3, whole);
+    if (!whole) fail($sformatf("lane %0d took fewer than 3 beats back to back at the start", lane));
+
+    // wait until the first two beats have passed the lanes before it
+    repeat (lane) @(fill_tick);
+    held_strobes = 8;
+    note($sformatf("phase_sync held high for %0d cycles after a burst to lane %0d", held_strobes,
+                   lane));
+
+    repeat (80) @(search_tick);
+    fill_burst(lane, 3, whole);
+    if (!whole)
+      fail($sformatf("lane %0d took fewer than 3 beats back to back after the held strobe", lane));
+    else
+      note($sformatf("lane %0d took 3 beats back to back after the held strobe", lane));
+  endtask
+
   // Tests
   task automatic test_workload();
     measure_on = 1'b1;
@@ -1014,6 +1072,7 @@ module tse_tb;
 
   task automatic test_drift();
     run_case("drift");
+    run_case("held");
   endtask
 
   task automatic test_ties();
@@ -1029,7 +1088,10 @@ module tse_tb;
     fill_idle_percent = 10;
     load_case("basic");
     program_case();
+    fill_paused = 1'b1;
     start_window();
+    for (int lane = 0; lane < LANES; lane++) held_strobe_burst(lane);
+    fill_paused = 1'b0;
     wait_beats(total_beats / 4);
     stray_strobes = 1;
     wait_beats(total_beats / 2);
