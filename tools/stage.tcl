@@ -8,4 +8,29 @@ switch -- $::env(STAGE) {
     default      {check_run {}}
 }
 
+# Options that only this router has, by command
+# The tree builder would otherwise spend skew on timing and copy the root
+# muxes, which must stay one cell each.
+proc tool_options {command} {
+    switch -- $command {
+        clock_tree_synthesis {return [list -max_skew $::cts_max_skew -no_gate_clones]}
+        default              {return {}}
+    }
+}
+
+# Commands that only this router has, at fixed points of a stage
+# Its repair also buffers nets against crosstalk, which no limit asks for
+# and which crowds the top's routing, so that cure is turned off. After
+# detailed routing its own repair extracts, repairs and routes again.
+proc tool_hook {point} {
+    switch -- $point {
+        before_repair {set_signoff_parts -noise_cures 0}
+        after_route   {
+            repair_routed_timing -hold_margin $::hold_margin \
+                -extract_args [list -ext_model_file $::rcx_rules] \
+                -design_args [list -cap_margin $::design_margin -slew_margin $::design_margin]
+        }
+    }
+}
+
 source $::env(STAGE_SCRIPT)

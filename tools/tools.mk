@@ -25,9 +25,13 @@ lint_run = $(SYNTH_TOOL) lint --top $(1) $(addprefix -I ,$(3)) $(kit_models) $(2
 # One layout stage: $(1) stage name, $(2) script, $(3) level, $(4) build
 # folder, $(5) SDC. The run stops at anything that is dropped or guessed,
 # such as a constraint that matches nothing. In functional mode scan_clk
-# is deselected at the root mux and needs no input delay, so that one
-# message may pass.
-pnr_allow = STA-9760:scan_clk
+# is deselected at the root mux and needs no input delay, so that message
+# may pass. The detailed router names the technology LEF's density,
+# enclosure preference and current rules that it does not check
+# (DRT-9890); the kit's DRC deck checks the first two at sign-off. A
+# timing view leaves out exceptions that end inside the level (LPN-0006),
+# which makes it stricter than the level itself.
+pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006
 pnr_run = env STAGE=$(1) STAGE_SCRIPT=$(2) LEVEL=$(3) BUILD_DIR=$(4) SDC=$(5) \
     $(PNR_TOOL) --no-guess --allow $(pnr_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
 
@@ -43,3 +47,13 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	    echo "tools: $$($$tool --version 2>&1 | head -n 1)"; \
 	done
+
+# The project's own timing and layout measurements: $(1) script. The
+# measurement scripts judge nets without parasitics and untimed endpoints
+# themselves (STA-3366, STA-9764); a lane net that leaves on two ports is
+# summed from the top's two entries (STA-3280); a clock port that the mode
+# deselects has no input delay (STA-9760).
+measure_allow = STA-3280,STA-3366,STA-9760,STA-9764
+measure_run = env STAGE=measure STAGE_SCRIPT=$(1) \
+    $(PNR_TOOL) --no-guess --allow $(measure_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
+measure_command = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
