@@ -30,12 +30,21 @@ mancos_tse_sdc   := constraints/mancos_tse.func.sdc
 tse_lane_clocks   := clk_srch clk_fill
 tse_lane_resets   := rst_n=0
 
-# The top takes the placed lane as a black box with its own views
+# The top takes the routed lane as a black box with its own views
 LANE_VIEWS := $(BUILD)/tse_lane/views
 tse_lane_boxes       :=
 tse_lane_box_views   :=
 mancos_tse_boxes     := tse_lane
 mancos_tse_box_views := $(LANE_VIEWS)/tse_lane.lef $(LANE_VIEWS)/tse_lane_slow.lib
+
+# Views of a level at every corner, and the lane's views and layout at
+# the top
+CORNERS := slow typ fast
+view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+tse_lane_corner_views   :=
+tse_lane_block_gds      :=
+mancos_tse_corner_views := $(call view_files,tse_lane)
+mancos_tse_block_gds    := $(BUILD)/tse_lane/final.gds
 
 # Clock gates that synthesis keeps as written; the top's clk_srch gate
 # is always enabled and would otherwise be removed
@@ -51,6 +60,8 @@ help:
 	@echo "Steps of each level (tse_lane, mancos_tse):"
 	@echo "  make LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-image"
 	@echo "  make synth floorplan pdn place images     both levels, lane first"
+	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views"
+	@echo "  make handoff                              GDS, views, netlists and constraints of both levels"
 	@echo "Checks:"
 	@echo "  make lint bench early equiv check-floorplan signoff-bench ci tools-check"
 
@@ -125,22 +136,77 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_steps,$(level))))
 
-# Lane views for the top
-# Each corner's timing view is written in a session of its own, from
-# constraints without driving cells, so that no corner takes another's
-# delays and no arc counts the clock port's driver.
-$(LANE_VIEWS)/views.sdc: $(tse_lane_sdc)
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
+# Clock tree, routing and finish of one level
+# $(1) level
+define level_route_steps
+$$(eval $$(call signature,$$($(1)_dir)/8_cts.sig,$$($(1)_dir)/7_place_detail.def $$($(1)_sdc) $$($(1)_corner_views) flow/cts.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$($(1)_dir)/8_cts.def: $$($(1)_dir)/8_cts.sig
+	@$(STEP) $(1) 8_cts $$(call pnr_run,cts,flow/cts.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
+	@cat $$($(1)_dir)/8_cts_timing.rpt
 
-$(eval $(call signature,$(LANE_VIEWS)/views.sig,$(BUILD)/tse_lane/7_place_detail.def $(LANE_VIEWS)/views.sdc flow/abstract.tcl $(tse_lane_settings) $(FLOW_COMMON)))
-$(LANE_VIEWS)/tse_lane.lef $(LANE_VIEWS)/tse_lane_slow.lib &: $(LANE_VIEWS)/views.sig
-	@for corner in slow typ fast; do \
-	    CORNER=$$corner $(STEP) tse_lane views_$$corner $(call pnr_run,abstract,flow/abstract.tcl,tse_lane,$(BUILD)/tse_lane,$(LANE_VIEWS)/views.sdc); \
+$$(eval $$(call signature,$$($(1)_dir)/9_route_global.sig,$$($(1)_dir)/8_cts.def $$($(1)_sdc) $$($(1)_corner_views) flow/route_global.tcl flow/congestion_map.py flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+# The congestion map is drawn also when the route overflows.
+$$($(1)_dir)/9_route_global.def: $$($(1)_dir)/9_route_global.sig
+	@status=0; \
+	$(STEP) $(1) 9_route_global $$(call pnr_run,route_global,flow/route_global.tcl,$(1),$$($(1)_dir),$$($(1)_sdc)) || status=$$$$?; \
+	$(STEP) $(1) congestion_map env MAP_DEF=$$@ MAP_REPORT=$$($(1)_dir)/9_route_global_congestion.rpt \
+	    MAP_VIEWS=$$($(1)_dir)/9_route_global_layouts.txt MAP_PNG=$$($(1)_dir)/9_route_global_congestion.png \
+	    klayout -zz -r flow/congestion_map.py; \
+	exit $$$$status
+	@cat $$($(1)_dir)/9_route_global_timing.rpt
+
+$$(eval $$(call signature,$$($(1)_dir)/10_route_detail.sig,$$($(1)_dir)/9_route_global.def $$($(1)_sdc) $$($(1)_corner_views) flow/route_detail.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$($(1)_dir)/10_route_detail.def: $$($(1)_dir)/10_route_detail.sig
+	@$(STEP) $(1) 10_route_detail $$(call pnr_run,route_detail,flow/route_detail.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
+	@cat $$($(1)_dir)/10_route_detail_timing.rpt
+
+$$(eval $$(call signature,$$($(1)_dir)/11_finish.sig,$$($(1)_dir)/10_route_detail.def $$($(1)_sdc) $$($(1)_corner_views) flow/finish.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$($(1)_dir)/final.def: $$($(1)_dir)/11_finish.sig
+	@$(STEP) $(1) 11_finish $$(call pnr_run,finish,flow/finish.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
+
+# The layout stream reads the drawn layouts of the cells, the SRAM and
+# the blocks that the finish stage lists.
+$$(eval $$(call signature,$$($(1)_dir)/final_gds.sig,$$($(1)_dir)/final.def $$($(1)_block_gds) flow/merge_gds.py))
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final_gds.sig
+	@$(STEP) $(1) merge_gds env DESIGN=$(1) MERGE_DEF=$$($(1)_dir)/final.def \
+	    MERGE_VIEWS=$$($(1)_dir)/final_layouts.txt MERGE_GDS=$$@ klayout -zz -r flow/merge_gds.py
+
+# Block views
+# Each corner's timing view and parasitics are written in a session of
+# its own, from constraints without driving cells, so that no corner
+# takes another's delays and no arc counts the clock port's driver.
+$$($(1)_dir)/views/views.sdc: $$($(1)_sdc)
+	@mkdir -p $$(@D)
+	@grep -v set_driving_cell $$< > $$@
+
+$$(eval $$(call signature,$$($(1)_dir)/views/views.sig,$$($(1)_dir)/final.def $$($(1)_dir)/views/views.sdc $$($(1)_corner_views) flow/views.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$(call view_files,$(1)) &: $$($(1)_dir)/views/views.sig
+	@for corner in $(CORNERS); do \
+	    CORNER=$$$$corner $(STEP) $(1) views_$$$$corner $$(call pnr_run,views,flow/views.tcl,$(1),$$($(1)_dir),$$($(1)_dir)/views/views.sdc); \
 	done
 
-.PHONY: tse_lane-views
-tse_lane-views: $(LANE_VIEWS)/tse_lane.lef
+.PHONY: $(1)-cts $(1)-route $(1)-finish $(1)-views
+$(1)-cts: $$($(1)_dir)/8_cts.def
+$(1)-route: $$($(1)_dir)/10_route_detail.def
+$(1)-finish: $$($(1)_dir)/final.def $$($(1)_dir)/final.gds
+$(1)-views: $$(call view_files,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call view_files,$(level)))
+	@for level in $(LEVELS); do \
+	    dir=$(HANDOFF)/$$level; \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir; \
+	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $$dir/; \
+	    cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $$dir/; \
+	    cp constraints/$$level.*.sdc $$dir/; \
+	    echo "handoff: $$level in $$dir"; \
+	done
 
 # Both levels, lane first
 .PHONY: synth floorplan pdn place images
@@ -166,7 +232,7 @@ bench:
 signoff-bench:
 	@status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.bench || status=1; \
 	done; \
 	exit $$status
 
@@ -198,7 +264,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim
+	@scripts/ci.sh lint bench signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test
 
 .PHONY: clean
 clean:
@@ -217,3 +283,53 @@ gatesim: $(BUILD)/tse_lane/$(GATE_STAGE).def $(BUILD)/mancos_tse/$(GATE_STAGE).d
 	@$(STEP) mancos_tse xprop $(PYTHON) tests/xprop/run_xprop.py $(gate_top) $(gate_lane)
 	@$(STEP) tse_lane scan_shift_test $(PYTHON) tests/scan/test_scan_check.py $(gate_lane)
 	@$(STEP) mancos_tse xprop_test $(PYTHON) tests/xprop/test_xprop_check.py $(gate_top) $(gate_lane)
+
+# Flat timing across the hierarchy, clock insertion and skew, and
+# utilization, on the routed levels
+FLAT_MODES   := func scan_shift
+FLAT_CORNERS := slow fast
+flat_inputs = TOP_NETLIST=$(BUILD)/mancos_tse/final.v TOP_SPEF=$(BUILD)/mancos_tse/views/mancos_tse_$(1).spef \
+    LANE_NETLIST=$(BUILD)/tse_lane/final.v LANE_SPEF=$(BUILD)/tse_lane/views/tse_lane_$(1).spef
+
+.PHONY: flat-timing clock-tree utilization measure-test
+flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        $(STEP) mancos_tse flat_timing_$${mode}_$$corner env MODE=$$mode CORNER=$$corner CLOCKS=propagated \
+	            $(call flat_inputs,$$corner) REPORT=$(BUILD)/mancos_tse/flat_timing/$$mode.$$corner.rpt \
+	            $(call measure_run,scripts/flat_timing.tcl) || status=1; \
+	    done; \
+	done; \
+	grep -h "^FAIL\|^flat_timing: .* passed" $(BUILD)/mancos_tse/flat_timing_*.log; \
+	exit $$status
+
+clock-tree:
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    $(STEP) mancos_tse clock_tree_$$corner env CORNER=$$corner $(call flat_inputs,$$corner) \
+	        REPORT=$(BUILD)/mancos_tse/clock_tree/$$corner.rpt \
+	        $(call measure_run,scripts/clock_tree_report.tcl) || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL\|^note" $(BUILD)/mancos_tse/clock_tree_*.log; \
+	exit $$status
+
+utilization: $(BUILD)/tse_lane/final.def $(BUILD)/mancos_tse/final.def
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(STEP) $$level utilization env LEVEL=$$level LAYOUT_DEF=$(BUILD)/$$level/final.def \
+	        $(call measure_run,scripts/utilization.tcl) || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL\|^note" $(foreach level,$(LEVELS),$(BUILD)/$(level)/utilization.log); \
+	exit $$status
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef): $(BUILD)/%/7_place_detail.spef: $(BUILD)/%/7_place_detail.def scripts/placed_parasitics.tcl
+	@$(STEP) $* placed_parasitics env LEVEL=$* LAYOUT_DEF=$< SPEF=$@ $(call measure_run,scripts/placed_parasitics.tcl)
+
+measure-test: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef)
+	@$(STEP) mancos_tse flat_design_test env TIMING_COMMAND="$(measure_command)" tclsh scripts/flat_design_test.tcl \
+	    $(BUILD)/mancos_tse/7_place_detail.v $(BUILD)/mancos_tse/7_place_detail.spef \
+	    $(BUILD)/tse_lane/7_place_detail.v $(BUILD)/tse_lane/7_place_detail.spef $(BUILD)/mancos_tse/flat_design_test
+	@$(STEP) tse_lane utilization_test env LAYOUT_COMMAND="$(measure_command)" tclsh scripts/utilization_test.tcl \
+	    $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/tse_lane/utilization_test
+	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/mancos_tse/flat_design_test.log $(BUILD)/tse_lane/utilization_test.log

@@ -49,3 +49,46 @@ set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# Clock tree
+# The kit's fanout limit of 8 binds the clock nets too, so no leaf
+# buffer drives more than 8 clock pins.
+set cts_cluster_size 8
+
+# Timing repair after the tree
+# Repair looks at the slow and fast corners together. Hold into the
+# SRAMs needs about 0.1 ns in hand to survive extraction.
+set repair_corners {slow fast}
+set hold_margin 0.10
+
+# Slew and load repair
+# Repair keeps 15% of each limit in hand, because sign-off extracts
+# about 11% more capacitance at the slow corner than the flow's wire
+# values give.
+set design_margin 15
+
+# Detailed routing
+# Detailed routing starts only with setup at least this close to met on
+# the global routes, in ns.
+set route_start_slack -0.10
+
+# Wire values of routed layouts
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Antennas
+# Repair keeps 20% below each ratio limit, which leaves the next level
+# room for the wire that joins two blocks across a channel.
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 20
+
+# Fill
+# Decap cells break the Metal1 rule M1.b, so the rows get fill cells
+# alone.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Layout stream
+# The SRAM's layout holds placeholder cells that are empty on purpose.
+set layer_tech  $platform_dir/sg13g2.lyt
+set cell_gds    $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds    $platform_dir/gds/$sram_cell.gds
+set empty_cells {^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$}

@@ -84,3 +84,33 @@ set scan_enable   scan_en
 set scan_tail_avoid {*u_sync*stage1*}
 set scan_en_buffer sg13g2_buf_4
 set scan_en_fanout 8
+
+# Clock tree
+# The clk_srch root mux and the three gates behind it stand beside the
+# clk_srch pin. The lanes' clock pins must see one arrival within
+# 0.1 ns at every corner, or the fill hop between lanes misses hold.
+set clock_root {clk_srch {u_clkrst.u_mux_srch.* u_clkrst.u_gate_*}}
+set clock_root_reach 50.0
+set cts_max_skew 0.30
+set tree_alignment {}
+set alignment_buffer sg13g2_buf_1
+set block_clock_pins {clk_srch clk_fill}
+set block_pin_spread 0.10
+
+# Antennas
+# Blocks whose edges get antenna cells at this level
+set antenna_blocks {tse_lane}
+
+# Global routing
+# Metal2 carries most pin access and Metal3 the cells' long wires, so
+# their capacity is cut further than the upper layers'.
+set layer_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+
+# Layout stream
+set block_gds [list build/tse_lane/final.gds]

@@ -79,3 +79,31 @@ set scan_enable   scan_en
 set scan_tail_avoid {}
 set scan_en_buffer sg13g2_buf_4
 set scan_en_fanout 8
+
+# Clock tree
+# clk_fill has a tenth of clk_srch's registers, so its tree is short. It
+# is delayed to meet clk_srch, because the top drives both ports at once.
+set clock_root {}
+set cts_max_skew 0.30
+set tree_alignment {clk_fill clk_srch}
+set alignment_buffer sg13g2_buf_4
+set alignment_tolerance 0.06
+set block_clock_pins {}
+set block_pin_spread 0.0
+
+# Antennas
+# Blocks whose edges get antenna cells at this level
+set antenna_blocks {}
+
+# Global routing
+# Metal2 carries most pin access and Metal3 the cells' long wires, so
+# their capacity is cut further than the upper layers'.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# Layout stream
+set block_gds {}

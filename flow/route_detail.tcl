@@ -1,0 +1,70 @@
+# Detailed routing
+
+source flow/common.tcl
+source flow/stages.tcl
+
+read_db $build/9_route_global.odb
+read_corner_libs
+read_tree_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Stop on a design that global routing left late
+# Detailed routing takes most of the flow's time and repairs little, so
+# it starts only when setup is met or nearly so on the global routes.
+estimate_parasitics -global_routing
+foreach corner $repair_corners {
+    set slack [worst_slack -max -scene $corner]
+    if {$slack < $route_start_slack} {
+        error [format "route detail: setup slack at %s is %.3f ns, below %.3f ns" $corner $slack $route_start_slack]
+    }
+}
+puts "route detail: setup on the global routes is within reach"
+
+# Route
+set drc_report $build/10_route_detail_drc.rpt
+detailed_route -output_drc $drc_report
+tool_hook after_route
+
+# Repair slew and load on extracted wires
+# Sign-off extracts more capacitance at the slow corner than these wire
+# values give, so drivers within the margin of a limit are sized up or
+# buffered, and their nets are routed again.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/10_route_detail.spef
+read_spef $build/10_route_detail.spef
+global_route -start_incremental
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report
+
+# Fill the rows and join the supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+puts "route detail: rows filled"
+
+# Check the wires
+# The checker writes one entry for each violation it finds.
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set antennas [check_antennas]
+puts "route detail: $violations rule violations, $antennas antenna violations"
+
+write_db $build/10_route_detail.odb
+write_def $build/10_route_detail.def
+puts "route detail: wrote $build/10_route_detail.odb"
+
+# Time on extracted wires
+# Extraction comes after the layout is written, because it drops the
+# router's patches from the database.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/10_route_detail.spef
+read_spef $build/10_route_detail.spef
+report_corner_timing 10_route_detail
+report_wns
+report_tns
+report_worst_slack -min

@@ -1,0 +1,112 @@
+# Global routing
+
+source flow/common.tcl
+source flow/stages.tcl
+
+read_db $build/8_cts.odb
+read_corner_libs
+read_tree_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Antenna cells at the blocks' edges
+# The kit's strict antenna deck counts only a diode that the low layers
+# join, and a block's view cannot show where its wires climb. Each block
+# input that the top drives, and each top cell input that a block drives,
+# gets an antenna cell beside it before routing. A net between two
+# blocks gets none, because the lane row is kept free of cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set antenna_master [[ord::get_db] findMaster $antenna_cell]
+set antenna_count 0
+
+# Put one antenna cell on a net at a place, for legalizing later
+proc add_antenna_cell {net x y} {
+    set name "block_antenna_$::antenna_count"
+    set inst [odb::dbInst_create $::block $::antenna_master $name]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ::antenna_count
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $antenna_blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set top_inputs {}
+        set top_driven [expr {[llength [$net getBTerms]] > 0}]
+        foreach other [$net getITerms] {
+            if {![[[$other getInst] getMaster] isBlock]} {
+                set top_driven 1
+                if {[$other isInputSignal]} {
+                    lappend top_inputs $other
+                }
+            }
+        }
+        if {!$top_driven} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_antenna_cell $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            foreach load $top_inputs {
+                add_antenna_cell $net {*}[[$load getInst] getLocation]
+            }
+        }
+    }
+}
+if {$antenna_count > 0} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
+puts "route global: $antenna_count antenna cells at the blocks' edges"
+
+# Cut the capacity of each layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+# A route that overflows is routed once more with the overflow allowed,
+# so that the congestion map can draw it, and then stops the stage
+# before detailed routing.
+set congestion $build/9_route_global_congestion.rpt
+write_layout_list $build/9_route_global_layouts.txt
+if {[catch {global_route -congestion_report_file $congestion} message]} {
+    puts "route global: $message"
+    global_route -allow_congestion -congestion_report_file $congestion
+    write_def $build/9_route_global.def
+    error "route global: the route overflows (see $congestion)"
+}
+puts "route global: no overflow"
+
+# Repair antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
+# Repair timing on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corner_timing 9_route_global
+report_wns
+report_tns
+report_worst_slack -min
+
+write_db $build/9_route_global.odb
+write_def $build/9_route_global.def
+puts "route global: wrote $build/9_route_global.odb"
