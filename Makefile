@@ -60,7 +60,7 @@ help:
 	@echo "Steps of each level (tse_lane, mancos_tse):"
 	@echo "  make LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-image"
 	@echo "  make synth floorplan pdn place images     both levels, lane first"
-	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views"
+	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views LEVEL-congestion"
 	@echo "  make handoff                              GDS, views, netlists and constraints of both levels"
 	@echo "Checks:"
 	@echo "  make lint bench early equiv check-floorplan signoff-bench ci tools-check"
@@ -185,11 +185,19 @@ $$(call view_files,$(1)) &: $$($(1)_dir)/views/views.sig
 	    CORNER=$$$$corner $(STEP) $(1) views_$$$$corner $$(call pnr_run,views,flow/views.tcl,$(1),$$($(1)_dir),$$($(1)_dir)/views/views.sdc); \
 	done
 
-.PHONY: $(1)-cts $(1)-route $(1)-finish $(1)-views
+# Congestion map of the global routes for the documents
+doc/images/$(1)_congestion.png: $$($(1)_dir)/9_route_global.def flow/congestion_map.py
+	@mkdir -p $$(@D)
+	@$(STEP) $(1) congestion_image env MAP_DEF=$$< MAP_REPORT=$$($(1)_dir)/9_route_global_congestion.rpt \
+	    MAP_VIEWS=$$($(1)_dir)/9_route_global_layouts.txt MAP_PNG=$$@ MAP_WIDTH=900 \
+	    klayout -zz -r flow/congestion_map.py
+
+.PHONY: $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-congestion
 $(1)-cts: $$($(1)_dir)/8_cts.def
 $(1)-route: $$($(1)_dir)/10_route_detail.def
 $(1)-finish: $$($(1)_dir)/final.def $$($(1)_dir)/final.gds
 $(1)-views: $$(call view_files,$(1))
+$(1)-congestion: doc/images/$(1)_congestion.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
@@ -214,7 +222,7 @@ synth: tse_lane-synth mancos_tse-synth
 floorplan: tse_lane-floorplan mancos_tse-floorplan
 pdn: tse_lane-pdn mancos_tse-pdn
 place: tse_lane-place mancos_tse-place
-images: tse_lane-image mancos_tse-image
+images: tse_lane-image mancos_tse-image mancos_tse-congestion
 
 # RTL lint
 .PHONY: lint
@@ -292,7 +300,8 @@ flat_inputs = TOP_NETLIST=$(BUILD)/mancos_tse/final.v TOP_SPEF=$(BUILD)/mancos_t
     LANE_NETLIST=$(BUILD)/tse_lane/final.v LANE_SPEF=$(BUILD)/tse_lane/views/tse_lane_$(1).spef
 
 .PHONY: flat-timing clock-tree utilization measure-test
-flat-timing:
+routed_views := $(foreach level,$(LEVELS),$(call view_files,$(level)))
+flat-timing: $(routed_views)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
@@ -304,7 +313,7 @@ flat-timing:
 	grep -h "^FAIL\|^flat_timing: .* passed" $(BUILD)/mancos_tse/flat_timing_*.log; \
 	exit $$status
 
-clock-tree:
+clock-tree: $(routed_views)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	    $(STEP) mancos_tse clock_tree_$$corner env CORNER=$$corner $(call flat_inputs,$$corner) \

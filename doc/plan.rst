@@ -650,11 +650,11 @@ The pins of the lane are:
      - Layers
      - Ports
    * - west
-     - 0.76 to 0.94
+     - 0.58 to 0.98
      - Metal3, Metal5 in turn
      - fill_in_*
    * - east
-     - 0.76 to 0.94
+     - 0.58 to 0.98
      - Metal3, Metal5 in turn
      - fill_out_*, level with fill_in_*
    * - north
@@ -674,15 +674,21 @@ The pins of the lane are:
      - Metal4, Metal2 in turn
      - match_*, stat_*
 
-The 516 fill pins on each side lie between 1,230 and 1,521 um, above the column, about
-0.56 um apart. Each fill_out pin is at exactly the height of the fill_in pin of the same
-name, so the bus crosses the channel to the next lane straight.
+The 516 fill pins on each side lie between 938 and 1,584 um, over the whole north region
+above the SRAM column and its halo, 1.25 um apart, which is three horizontal tracks a pin.
+Each fill_out pin is at exactly the height of the fill_in pin of the same name, so the bus
+crosses the channel to the next lane straight. The span gives the bus 1,538 tracks on each
+of Metal3 and Metal5 at the lane's edge, 2,076 once the router's capacity cuts on those
+layers (half on Metal3, 15% on Metal5) are taken off, so the 516 wires use a quarter of
+them.
 
 Top outline
 ~~~~~~~~~~~
 
-The four lanes stand in a row on the south edge of the core, lane 0 at the west, all in
-R0 so that each lane's fill outputs face the next lane's fill inputs.
+The four lanes stand in a row on the south edge of the core, all in R0 so that each lane's
+fill outputs face the next lane's fill inputs. West of lane 0 a column holds the fill port:
+its pin registers, ready registers and credit counters. Each fill bit runs straight from
+its pin on the die's west edge through its register into lane 0 at the same height.
 
 .. list-table::
    :header-rows: 1
@@ -691,8 +697,14 @@ R0 so that each lane's fill outputs face the next lane's fill inputs.
    * - Quantity
      - Value
      - Unit
-   * - West margin, which holds the fill path into lane 0
-     - 24.00
+   * - West margin
+     - 4.80
+     - um
+   * - Fill column
+     - 120.00
+     - um
+   * - Halo between the fill column and lane 0
+     - 4.80
      - um
    * - Four lanes
      - 4 x 1,159.68
@@ -704,25 +716,63 @@ R0 so that each lane's fill outputs face the next lane's fill inputs.
      - 4.80
      - um
    * - Die width
-     - 4,739.52
+     - 4,845.12
      - um
-   * - Die height at 2.5:1, rounded to whole rows (500 rows and 7.56 um of margin)
-     - 1,897.56
+   * - Die height at 2.5:1, rounded to whole rows (511 rows and 7.56 um of margin)
+     - 1,939.14
      - um
    * - Strip above the lanes
-     - 272.16
+     - 313.74
      - um
 
-The die is 2.498 times as wide as it is tall. The top's own logic (11,210 cells,
-270,713 um2 at synthesis, 330,690 um2 with scan) fills about 26% of the core less the
-lanes after placement, so the strip has room for the clock root, repair and the routing
-across it. The lane row, channels included, is kept free of cells: the channels carry only
-the fill bus from one lane's output registers to the next lane's inputs, and repair
-buffers placed there pulled wires over the lanes. The fill port's cells are held to the
-west eighth of the strip, next to lane 0. The top's fill pins on the west edge sit level with
-lane 0's fill_in pins. The fill_ready pins and phase_fill are on the west edge above
-them, the match port and phase_match on the east edge in the strip, and the APB port,
-clocks, resets and test pins in the middle of the north edge.
+The die is 2.499 times as wide as it is tall. The fill column is sized from the cells that
+sit level with lane 0's 646 um of fill pins, as the first full pass placed them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Cells of the fill path, one set per bit
+     - Value
+     - Unit
+   * - 516 pin registers (scan flops of 63.50 um2)
+     - 32,768
+     - um2
+   * - 516 hold delay cells ahead of lane 0's fill inputs
+     - 8,426
+     - um2
+   * - 516 antenna cells at lane 0's fill inputs
+     - 2,807
+     - um2
+   * - Total
+     - 44,001
+     - um2
+   * - Width at the top's placement density of 0.60 over 646 um
+     - 113.5
+     - um
+
+The width is rounded up to 120.00 um (250 sites). After routing, the column holds
+48,733 um2 of cells, 43,731 um2 of them level with the fill pins, which is 56.2% of that
+part of the column. The credit counters, ready registers and the column's clock and
+scan buffers sit above the fill pins, beside the strip. Across each edge of the column the
+516 bits have the same 2,076 tracks as at the lane's edge, so the bus takes a quarter of
+them and the column's own wires run in the rest.
+
+The top's own logic (11,210 cells, 270,713 um2 at synthesis, 330,690 um2 with scan) fills
+21.7% of the core less the lanes after routing, so the strip has room for the clock root,
+repair and the routing across it. The lane row, channels included, is kept free of cells:
+the channels carry only the fill bus from one lane's output registers to the next lane's
+inputs, and repair buffers placed there pulled wires over the lanes. A region holds the
+fill port's cells in the column, from the row of lane 0's lowest fill input to 50 um above
+its highest one. A region that reached the top of the core let placement spread the
+registers up to 590 um from their pins. The legalizer keeps every other cell out of a
+region, so the flow adds to it each buffer, delay cell and antenna cell that later steps
+put beside the fill port and that serves only its cells.
+
+The top's fill pins on the west edge sit level with lane 0's fill_in pins. The fill_ready
+pins and phase_fill are on the west edge just above them, the match port and phase_match
+on the east edge in the strip, and the APB port, clocks, resets and test pins in the middle
+of the north edge. scan_clk stands between clk_srch and pclk, beside both root muxes.
 
 Power
 ~~~~~
@@ -755,12 +805,12 @@ Power
      - Metal1
      - 0.44
      - rows
-     - rails in the strip and the channels
+     - rails in the strip, the fill column and the channels
    * - top
      - TopMetal1
      - 2.20
      - 75.60
-     - straps in the strip and the channels
+     - straps in the strip, the fill column and the channels
    * - top
      - TopMetal2
      - 5.00

@@ -58,3 +58,65 @@ proc find_macro {pattern} {
     }
     return [lindex $found 0]
 }
+
+# Let the cells that a step added join the region of the cells they serve
+# Legalizing keeps the cells of a region inside it and every other cell
+# outside, so a tree buffer, repair buffer or antenna cell among the fill
+# port's registers would otherwise be pushed out of the fill column. A
+# cell within region_reach of a region joins it when every cell that its
+# output drives is in the region, or, without an output, when the driver
+# of its net is.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::region_reach * [$block getDbUnitsPerMicron])}]
+    set areas {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $areas] == 0} {
+        return
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach area $areas {
+            lassign $area x0 y0 x1 y1
+            if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set drives {}
+        set driven_by {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+                    continue
+                }
+                if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                    lappend drives [[$other getInst] getGroup]
+                } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                    lappend driven_by [[$other getInst] getGroup]
+                }
+            }
+        }
+        set groups [lsort -unique [expr {[llength $drives] > 0 ? $drives : $driven_by}]]
+        if {[llength $groups] == 1 && $groups ne "NULL"} {
+            $groups addInst $inst
+            incr joined
+        }
+    }
+    puts "regions: $joined added cells join the region of the cells they serve"
+}

@@ -67,5 +67,6 @@ for index, (_, name, color) in enumerate(levels):
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(picture, 1600, int(1600 * top.dbbox().height() / top.dbbox().width()))
+width = int(os.environ.get("MAP_WIDTH", "1600"))
+view.save_image(picture, width, int(width * top.dbbox().height() / top.dbbox().width()))
 print(f"congestion map: wrote {picture}")

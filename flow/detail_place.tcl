@@ -60,6 +60,7 @@ global_connect
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement
 check_placement -verbose
 puts "place: placement is legal"

@@ -63,8 +63,13 @@ if {[info exists sram_column]} {
 }
 
 # Lane row
+# The row starts across a halo from the fill column, where there is one.
 if {[info exists lane_row]} {
-    set x $core_left
+    set lane_row_x $core_left
+    if {[info exists column_width]} {
+        set lane_row_x [expr {$core_left + $column_width + $macro_halo}]
+    }
+    set x $lane_row_x
     foreach entry $lane_row {
         lassign $entry pattern orient
         set inst [find_macro $pattern]
@@ -131,24 +136,33 @@ if {[info exists lane_row]} {
     foreach inst $macros {
         set row_top [expr {max($row_top, [[$inst getBBox] yMax] + round($macro_halo * $dbu))}]
     }
-    create_blockage -region [list $core_left $core_bottom $core_x1 [expr {$row_top / double($dbu)}]]
+    create_blockage -region [list [expr {max($core_left, $lane_row_x - $macro_halo)}] $core_bottom \
+        $core_x1 [expr {$row_top / double($dbu)}]]
 }
 
-# Regions in the strip above the lanes
-# A region holds the cells of some units in one part of the strip, such
-# as the fill port next to lane 0 and the west pins. Other cells may
-# share the space.
-if {[info exists strip_regions]} {
-    set strip_bottom [expr {[$core yMin] / double($dbu)}]
-    foreach inst $macros {
-        set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax] / double($dbu) + $macro_halo)}]
-    }
-    foreach entry $strip_regions {
-        lassign $entry name patterns from to
+# Regions of the fill column
+# A region holds the cells of a unit in the column west of the lane row,
+# level with the lane pins that the unit feeds, and reaches a given
+# height above them for the unit's other cells. Legalizing keeps every
+# other cell out of it.
+if {[info exists column_regions]} {
+    foreach entry $column_regions {
+        lassign $entry name patterns lane pin_pattern above
+        set lane_inst [find_macro $lane]
+        set lowest [$core yMax]
+        set highest [$core yMin]
+        foreach iterm [$lane_inst getITerms] {
+            if {[string match $pin_pattern [[$iterm getMTerm] getName]]} {
+                set lowest [expr {min($lowest, [[$iterm getBBox] yMin])}]
+                set highest [expr {max($highest, [[$iterm getBBox] yMax])}]
+            }
+        }
+        set bottom [expr {$core_bottom + floor(($lowest / double($dbu) - $core_bottom) / $row_height) * $row_height}]
+        set top [expr {min([$core yMax] / double($dbu),
+            $core_bottom + [whole_rows [expr {$highest / double($dbu) + $above - $core_bottom}]])}]
         set region [odb::dbRegion_create $block $name]
-        odb::dbBox_create $region \
-            [expr {round(($core_left + $from * $core_width) * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
-            [expr {round(($core_left + $to * $core_width) * $dbu)}] [$core yMax]
+        odb::dbBox_create $region [$core xMin] [expr {round($bottom * $dbu)}] \
+            [expr {round(($core_left + $column_width) * $dbu)}] [expr {round($top * $dbu)}]
         set group [odb::dbGroup_create $region $name]
         set members 0
         foreach inst [$block getInsts] {
@@ -163,8 +177,7 @@ if {[info exists strip_regions]} {
         if {$members == 0} {
             error "floorplan: no cell matches the region $name"
         }
-        puts [format "floorplan: region %s holds %d cells from %.0f%% to %.0f%% of the core width" \
-            $name $members [expr {100 * $from}] [expr {100 * $to}]]
+        puts [format "floorplan: region %s holds %d cells in the column from %.2f to %.2f um" $name $members $bottom $top]
     }
 }
 

@@ -35,6 +35,7 @@ write_spef $build/10_route_detail.spef
 read_spef $build/10_route_detail.spef
 global_route -start_incremental
 repair_design -cap_margin $design_margin -slew_margin $design_margin
+join_regions
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report

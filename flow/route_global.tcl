@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 }
 if {$antenna_count > 0} {
     global_connect
+    join_regions
     detailed_placement
     check_placement -verbose
 }
@@ -97,6 +98,7 @@ estimate_parasitics -global_routing
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

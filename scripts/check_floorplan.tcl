@@ -133,7 +133,13 @@ if {[info exists sram_column]} {
             [format "column starts %.2f um above the core's south edge" [expr {$y0 - $core_y0}]]
     }
 }
+# The first lane stands across a channel from the fill column, if the
+# level has one, or else from the core's west edge.
 if {[info exists lane_row]} {
+    set row_west $core_x0
+    if {[info exists column_width]} {
+        set row_west [expr {$core_x0 + $column_width}]
+    }
     set previous_x1 -1
     foreach entry $lane_row {
         lassign $entry pattern orient
@@ -143,7 +149,7 @@ if {[info exists lane_row]} {
             continue
         }
         lassign [box_um [$inst getBBox]] x0 y0 x1
-        set gap [expr {$previous_x1 < 0 ? $x0 - $core_x0 : $x0 - $previous_x1}]
+        set gap [expr {$previous_x1 < 0 ? $x0 - $row_west : $x0 - $previous_x1}]
         result [expr {[$inst getOrient] eq $orient && abs($y0 - $core_y0) < 0.01 && $gap >= 0 && $gap <= $target(lane_channel)}] macros \
             [format "%s %s at %.2f %.2f, %.2f um from its west neighbour, expected %s on the south edge and at most %.1f um" \
                 [$inst getName] [$inst getOrient] $x0 $y0 $gap $orient $target(lane_channel)]
@@ -177,7 +183,8 @@ foreach inst [$block getInsts] {
 result [expr {$intruders == 0}] keepouts \
     [format "%d cells within %.2f um of a macro %s" $intruders $macro_halo $first_intruder]
 
-# The top keeps the lane row, channels included, free of cells
+# The top keeps the lane row, channels included, free of cells. The fill
+# column west of it holds cells at every height.
 if {[info exists lane_row]} {
     set row_top $core_y0
     foreach inst [$block getInsts] {
@@ -187,11 +194,34 @@ if {[info exists lane_row]} {
     }
     set low 0
     foreach cell $cells {
-        if {[lindex [box_um [$cell getBBox]] 1] < $row_top - 0.001} {
+        lassign [box_um [$cell getBBox]] - cy0 cx1
+        if {$cy0 < $row_top - 0.001 && $cx1 > $row_west + 0.001} {
             incr low
         }
     }
-    result [expr {$low == 0}] keepouts [format "%d cells below the strip, which starts at %.2f um" $low $row_top]
+    result [expr {$low == 0}] keepouts [format "%d cells in the lane row east of %.2f um, below the strip at %.2f um" $low $row_west $row_top]
+}
+
+# Units held in the fill column
+if {[info exists column_regions]} {
+    foreach entry $column_regions {
+        lassign $entry name patterns
+        set count 0
+        set outside {}
+        foreach cell $cells {
+            foreach pattern $patterns {
+                if {[string match $pattern [$cell getName]]} {
+                    incr count
+                    if {[lindex [box_um [$cell getBBox]] 2] > $core_x0 + $column_width + 0.001} {
+                        lappend outside [$cell getName]
+                    }
+                    break
+                }
+            }
+        }
+        result [expr {$count > 0 && [llength $outside] == 0}] keepouts \
+            [format "%d cells of %s, %d of them east of the fill column %s" $count $name [llength $outside] [lrange $outside 0 2]]
+    }
 }
 
 # Pin sides

@@ -55,6 +55,11 @@ set scan_twin {
 # buffer drives more than 8 clock pins.
 set cts_cluster_size 8
 
+# Regions
+# A cell that a step adds within this distance of a region, in um, and
+# that serves only the region's cells joins the region.
+set region_reach 10.0
+
 # Timing repair after the tree
 # Repair looks at the slow and fast corners together. Hold into the
 # SRAMs needs about 0.1 ns in hand to survive extraction.

@@ -11,11 +11,26 @@ set block_libs [list \
 
 # Floorplan
 # Core and die outline in um
-set core_width  4710.72
-set core_height 1890.00
-set core_margin {3.78 3.78 24.00 4.80}
+set core_width  4835.52
+set core_height 1931.58
+set core_margin {3.78 3.78 4.80 4.80}
 
-# Lanes in a row along the south edge of the core, lane 0 at the west
+# Fill column
+# The fill port's registers stand in a column between the west pins and
+# lane 0, level with the lane's fill inputs, so that each bit runs
+# straight from its pin through its register into the lane. A region
+# holds its cells over the heights of the lane pins that they feed and
+# 50 um above them, where the credit counters and ready registers sit.
+# Reaching up to the core's top instead, it let placement spread the
+# registers up to 590 um away from their pins. Each region names its
+# cells, the lane, the lane pins and the height above them in um.
+set column_width 120.00
+set column_regions {
+    {fill_port {u_fill_port.*} u_lane0 fill_in_* 50.0}
+}
+
+# Lanes in a row along the south edge of the core, east of the fill
+# column, lane 0 at the west
 set macro_halo   4.80
 set lane_channel 24.00
 set lane_row {
@@ -25,35 +40,29 @@ set lane_row {
     {u_lane3 R0}
 }
 
-# Region of the strip above the lanes, as a share of the core width
-# The fill port's registers stay at the west end, next to lane 0. A
-# region for the sequence unit and result FIFO at the east end crowded
-# the strip there past what global routing could carry, so the placer
-# is left to place them.
-set strip_regions {
-    {fill_port {u_fill_port.*} 0.00 0.12}
-}
-
 # Pins
-# The fill pins face lane 0's fill inputs across the west margin. A
+# The fill pins face lane 0's fill inputs across the fill column, with
+# fill_valid, fill_lane and fill_last at the top, and the ready pins and
+# phase_fill sit just above them. scan_clk stands between clk_srch and
+# pclk, so that its wires to both root muxes are short and alike. A
 # facing group names the lane, the port prefix, the lane pin prefix and
 # the ports.
 set side_layers  {Metal3 Metal5}
 set north_layers {Metal4 Metal2}
 set pin_groups {
-    {west facing u_lane0 fill_ fill_in_ {fill_valid fill_lane* fill_last fill_data*}}
-    {west  0.90 0.96 {fill_ready* phase_fill}}
+    {west facing u_lane0 fill_ fill_in_ {fill_data* fill_lane* fill_last fill_valid}}
+    {west  0.83 0.84 {fill_ready* phase_fill}}
     {east  0.88 0.99 {match_* phase_match}}
     {north 0.30 0.46 {apb_*}}
-    {north 0.48 0.52 {clk_srch pclk rst_n presetn phase_sync}}
-    {north 0.54 0.66 {test_mode scan_clk scan_en scan_in* scan_out*}}
+    {north 0.48 0.52 {clk_srch scan_clk pclk rst_n presetn phase_sync}}
+    {north 0.54 0.66 {test_mode scan_en scan_in* scan_out*}}
 }
 
 # Power grid
-# Metal1 rails in the strip and channels join TopMetal1 straps, and
-# TopMetal2 straps across the die meet those and the lanes' own
-# TopMetal1 supply pins. Each strap entry is a layer, width, pitch and
-# offset in um.
+# Metal1 rails in the strip, the fill column and the channels join
+# TopMetal1 straps, and TopMetal2 straps across the die meet those and
+# the lanes' own TopMetal1 supply pins. Each strap entry is a layer,
+# width, pitch and offset in um.
 set rail_width 0.44
 set core_straps {
     {TopMetal1 2.20 75.60 13.60}
@@ -85,17 +94,35 @@ set scan_tail_avoid {*u_sync*stage1*}
 set scan_en_buffer sg13g2_buf_4
 set scan_en_fanout 8
 
+# Port buffers
+set port_buffers {-inputs -outputs}
+set reset_ports {rst_n presetn}
+set reset_port_buffer sg13g2_buf_4
+
 # Clock tree
 # The clk_srch root mux and the three gates behind it stand beside the
-# clk_srch pin. The lanes' clock pins must see one arrival within
-# 0.1 ns at every corner, or the fill hop between lanes misses hold.
-set clock_root {clk_srch {u_clkrst.u_mux_srch.* u_clkrst.u_gate_*}}
+# clk_srch pin, and the pclk root mux beside the pclk pin. The lanes'
+# clock pins must see one arrival within 0.1 ns at every corner, or the
+# fill hop between lanes misses hold.
+set clock_root {
+    clk_srch {u_clkrst.u_mux_srch.* u_clkrst.u_gate_*}
+    pclk     {u_clkrst.u_mux_pclk.*}
+}
 set clock_root_reach 50.0
 set cts_max_skew 0.30
-set tree_alignment {}
-set alignment_buffer sg13g2_buf_1
 set block_clock_pins {clk_srch clk_fill}
 set block_pin_spread 0.10
+set block_pin_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set alignment_buffer sg13g2_buf_1
+
+# In mode scan_shift scan_clk passes both root muxes, and the pclk
+# registers exchange data with the clk_srch registers and share the
+# output ports with them. The short pclk tree is therefore delayed after
+# its root mux to meet clk_srch, which reaches the lanes' registers.
+# pclk is asynchronous in mode func, so the delay costs nothing there.
+set tree_alignment {pclk clk_srch u_clkrst.u_mux_pclk.u_cell}
+set alignment_tolerance 0.10
+set alignment_limit 40
 
 # Antennas
 # Blocks whose edges get antenna cells at this level

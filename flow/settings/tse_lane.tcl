@@ -26,15 +26,18 @@ set sram_column {
 
 # Pins
 # The fill groups on the west and east edges sit at the same heights, so
-# the fill bus runs straight across the channel to the next lane.
+# the fill bus runs straight across the channel to the next lane. They
+# span the whole north region above the SRAM column, which gives the bus
+# about three tracks a bit on Metal3 and Metal5 at the top's fill column.
+# The control bits come last, at the top, nearest the top's fill credits.
 # Each group is an edge, a share of that edge and its ports.
 set side_layers  {Metal3 Metal5}
 set north_layers {Metal4 Metal2}
 set fill_in_prefix  fill_in_
 set fill_out_prefix fill_out_
 set pin_groups {
-    {west  0.76 0.94 {fill_in_valid fill_in_lane* fill_in_last fill_in_data*}}
-    {east  0.76 0.94 {fill_out_valid fill_out_lane* fill_out_last fill_out_data*}}
+    {west  0.58 0.98 {fill_in_data* fill_in_lane* fill_in_last fill_in_valid}}
+    {east  0.58 0.98 {fill_out_data* fill_out_lane* fill_out_last fill_out_valid}}
     {north 0.02 0.16 {test_mode scan_en scan_in* scan_out* fill_credit}}
     {north 0.18 0.42 {cfg_*}}
     {north 0.46 0.54 {clk_srch clk_fill rst_n}}
@@ -80,16 +83,28 @@ set scan_tail_avoid {}
 set scan_en_buffer sg13g2_buf_4
 set scan_en_fanout 8
 
+# Port buffers
+# Every lane input already meets a hold delay cell or a repair buffer,
+# because the fill and north inputs carry hold budgets, so only the
+# outputs get buffers of their own.
+set port_buffers {-outputs}
+set reset_ports {}
+set reset_port_buffer sg13g2_buf_4
+
 # Clock tree
 # clk_fill has a tenth of clk_srch's registers, so its tree is short. It
-# is delayed to meet clk_srch, because the top drives both ports at once.
+# is delayed at its port to meet clk_srch, because the top drives both
+# ports at once. An alignment names the clock, its reference and the
+# root cell after which the buffers go, or none for the port.
 set clock_root {}
 set cts_max_skew 0.30
-set tree_alignment {clk_fill clk_srch}
+set tree_alignment {clk_fill clk_srch {}}
 set alignment_buffer sg13g2_buf_4
 set alignment_tolerance 0.06
+set alignment_limit 8
 set block_clock_pins {}
 set block_pin_spread 0.0
+set block_pin_cells {}
 
 # Antennas
 # Blocks whose edges get antenna cells at this level
