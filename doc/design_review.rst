@@ -50,14 +50,14 @@ First review
      - serious
      - Every leaf of the three related clocks aims at one window; the top's registers get a
        branch balanced to the lanes' clock-pin latency.
-     - Insertion and skew script on the flat design, flat timing of boundary paths (clock
-       tree stage, not yet run).
+     - Insertion and skew script on the flat design (skew 0.295 ns at worst) and flat timing
+       of the boundary paths at both corners: pass (run 7).
    * - R5
      - Root mux and gate add about 0.6 ns, so the insertion chain exceeds 5.1 ns, and an
        ungated clk_srch arrives earlier than the divided clocks.
      - serious
      - clk_srch passes an identical always-enabled gate; budget 0.6 + 1.9 + 2.0 ns.
-     - Insertion script per clock and corner (clock tree stage, not yet run).
+     - Insertion script per clock and corner: 2.906 ns at worst, slow corner (run 7).
    * - R6
      - The phase export, timed as a match port output, settles too late to tell the divided
        edge, and ``rst_n`` alone restarts the divider at a pin-dependent phase.
@@ -72,12 +72,13 @@ First review
      - serious
      - The fill bus passes through a register in each lane from west edge to east edge; the
        watermark shares the head word's timestamp field.
-     - Top congestion map at global route (first full pass, not yet run).
+     - Top congestion map at global route: the west edge overflowed until the fill port
+       moved into a column level with lane 0's spread fill pins (run 5).
    * - R8
      - Hold into the SRAM inputs is worst at the slow corner (0.7 to 1.05 ns), not the fast.
      - minor
      - ``A_BM`` tied high; delay cells budgeted in the channels.
-     - Lane sign-off hold at both corners (not yet run).
+     - Lane sign-off hold at both corners: 0.114 ns at worst (run 6).
    * - R9
      - A 64-byte record spans five words, so counted from its header's read the latency is
        14 to 17 edges.

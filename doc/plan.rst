@@ -548,10 +548,10 @@ Floorplan and power
 -------------------
 
 Both levels are sized from an early synthesis of the RTL with PREDICATES = 8, before the
-storage clock gates went in (run 2 in ``runs/``). The numbers below are what
+storage clock gates went in (run 1 in ``runs/``). The numbers below are what
 ``flow/settings/tse_lane.tcl`` and ``flow/settings/mancos_tse.tcl`` hold. The lane has since
-shrunk to about 28,700 cells with PREDICATES = 6, so the outline is derived again at RTL
-freeze in the same way.
+shrunk to about 28,700 cells with PREDICATES = 6, so the outline is checked again against
+the routed lane in "Outline at RTL freeze" below.
 
 Utilization is standard-cell area, clock and repair buffers included, over the core area
 less the macro area. Fill and decap cells do not count. ``scripts/check_floorplan.tcl``
@@ -773,6 +773,33 @@ The top's fill pins on the west edge sit level with lane 0's fill_in pins. The f
 pins and phase_fill are on the west edge just above them, the match port and phase_match
 on the east edge in the strip, and the APB port, clocks, resets and test pins in the middle
 of the north edge. scan_clk stands between clk_srch and pclk, beside both root muxes.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit ``8a294cc``. The routed lane of that RTL measured 694,810 um2
+of standard cells, clock and repair buffers included (run 6 in ``runs/``). At 56% that
+cell area needs 1,240,732 um2 of free core, and with the four SRAMs (600,410 um2) a core of
+1,841,142 um2, which at a height of 1.4 times the width is 1,146.8 x 1,605.5 um. The core
+in use, 1,150.08 x 1,610.28 um (1,851,951 um2), is 0.6% larger, and the lane measures 55.5%,
+so the outline stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Die (um)
+     - Die area (mm2)
+   * - tse_lane
+     - 1,159.68 x 1,617.84
+     - 1.876
+   * - mancos_tse
+     - 4,845.12 x 1,939.14
+     - 9.395
+
+The top is four lanes with channels of 24 um, the fill column of 120 um with its halo and
+the margins, 4,845.12 um wide, and 2.5 times less tall, rounded to whole rows.
 
 Power
 ~~~~~

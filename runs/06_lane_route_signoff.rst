@@ -50,3 +50,36 @@ the first clock) and electrical (one repair buffer drove 313.1 fF against 300 fF
 flow now repairs with a 15% slew and load margin on the extracted wires). The other checks
 printed FAIL only because their pending rows had become stale, and those rows are gone.
 The record check needs a run with ``--record``.
+
+Rerun after the fixes
+---------------------
+
+With the bench's reset edge, the new mutant tests and the flow's repair margin, and with
+the fill pins spread over the north region (run 5), the lane was rebuilt and run again
+whole with ``--record`` (flow of commit ``7f26dad``, bench of ``0fc8bb6``)::
+
+   SIGNOFF PASS tse_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst (ns)
+     - 0.606
+   * - Hold slack, worst (ns)
+     - 0.114
+   * - Clock latency / skew / port skew (ns)
+     - 1.585 / 0.127 / 0.067
+   * - Clock slew at the typical corner (ps)
+     - 54.0
+   * - Mutants caught, all / control
+     - 30 of 30 / 17 of 20
+   * - Line / branch coverage
+     - 99.8% / 99.6%
+   * - Static IR drop
+     - 0.055%
+   * - Power on the workload
+     - 37.1 mW
+
+``runs/signoff.csv`` holds the recorded figures.

@@ -44,3 +44,39 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - not run
      - not run
      - 26.4% utilization
+   * - 4
+     - both, bench, latency, mutants
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FIGURE 32,000; latency 12 edges
+   * - 5
+     - top, fill column
+     - GDS
+     - +0.594 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 8 edges, free tracks left (was 12,356)
+     - 0
+     - 4,845 x 1,939 um die
+   * - 6
+     - lane, routed, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.606
+     - 0
+     - +0.114
+     - none
+     - 0
+     - 55.5% utilization
+   * - 7
+     - both, flat measurements
+     - routed
+     - +0.668 (flat)
+     - 0
+     - +0.006 (flat, scan_shift)
+     - n/a
+     - n/a
+     - lane 55.5%, top 21.7%
