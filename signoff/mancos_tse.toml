@@ -59,3 +59,9 @@ reason = "held in pclk registers while the request is high, and read only after 
 scheme = "qualified"
 from = ["u_cfg_bus.rdata", "u_cfg_bus.err"]
 reason = "held in clk_srch registers while the acknowledge is high, and read only after the synchronized acknowledge"
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address bits are ignored; an access starts on apb_psel and ends with apb_pready, so apb_penable carries nothing the slave needs"
