@@ -80,3 +80,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - n/a
      - n/a
      - lane 55.5%, top 21.7%
+   * - 8
+     - top, whole sign-off; final netlist simulations
+     - GDS, SIGNOFF FAIL (gatesim, levels open)
+     - +0.594
+     - 0
+     - +0.031
+     - 8 edges, free tracks left
+     - DRC not taken
+     - 21.7% utilization
