@@ -342,3 +342,10 @@ measure-test: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef)
 	@$(STEP) tse_lane utilization_test env LAYOUT_COMMAND="$(measure_command)" tclsh scripts/utilization_test.tcl \
 	    $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/tse_lane/utilization_test
 	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/mancos_tse/flat_design_test.log $(BUILD)/tse_lane/utilization_test.log
+
+# SRAM read to sequence unit latency at all four clk_seq phases, outside
+# sign-off (limit 16 clk_srch edges)
+.PHONY: latency
+latency:
+	@$(STEP) mancos_tse latency $(PYTHON) tests/latency/run_latency.py --build $(BUILD)/latency
+	@tail -n 12 $(BUILD)/mancos_tse/latency.log
