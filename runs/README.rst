@@ -82,10 +82,10 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - lane 55.5%, top 21.7%
    * - 8
      - top, whole sign-off; final netlist simulations
-     - GDS, SIGNOFF FAIL (gatesim, levels open)
-     - +0.594
+     - GDS, SIGNOFF FAIL (gatesim open)
+     - +0.569
      - 0
-     - +0.031
+     - +0.030
      - 8 edges, free tracks left
-     - DRC not taken
+     - 0, deck clean
      - 21.7% utilization
