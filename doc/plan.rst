@@ -752,14 +752,14 @@ sit level with lane 0's 646 um of fill pins, as the first full pass placed them:
      - um
 
 The width is rounded up to 120.00 um (250 sites). After routing, the column holds
-48,733 um2 of cells, 43,731 um2 of them level with the fill pins, which is 56.2% of that
+48,693 um2 of cells, 43,720 um2 of them level with the fill pins, which is 56.1% of that
 part of the column. The credit counters, ready registers and the column's clock and
 scan buffers sit above the fill pins, beside the strip. Across each edge of the column the
 516 bits have the same 2,076 tracks as at the lane's edge, so the bus takes a quarter of
 them and the column's own wires run in the rest.
 
 The top's own logic (11,210 cells, 270,713 um2 at synthesis, 330,690 um2 with scan) fills
-21.7% of the core less the lanes after routing, so the strip has room for the clock root,
+21.8% of the core less the lanes after routing, so the strip has room for the clock root,
 repair and the routing across it. The lane row, channels included, is kept free of cells:
 the channels carry only the fill bus from one lane's output registers to the next lane's
 inputs, and repair buffers placed there pulled wires over the lanes. A region holds the

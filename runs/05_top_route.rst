@@ -124,11 +124,17 @@ short tree of their own, shifted about 2.9 ns ahead of the clk_srch registers th
 exchange data with. A repair buffer on scan_clk's way to the clk_srch mux alone widened the
 gap. pclk is asynchronous in mode func, so delaying its tree costs nothing there.
 
+Scan input of the pclk chain
+----------------------------
+
+The path from scan_in[19] into the first flop of the pclk chain was timed on clk_srch in
+mode func and bounded by the 8.333 ns between clk_srch and pclk, after a port delay of
+4.167 ns from clk_srch's mean arrival. It missed by 0.342 ns while that arrival was about
+3.5 ns and met the bound once the fixed root brought it to 2.5 ns. The constraints now time
+that chain's ports on pclk, so the margin no longer rests on the clock tree.
+
 Not checked here
 ----------------
 
-The path from scan_in[19] into the first flop of the pclk chain is timed on clk_srch in
-mode func and bounded by the 8.333 ns between clk_srch and pclk, after a port delay of
-4.167 ns from clk_srch's mean arrival. It missed by 0.342 ns while that arrival was about
-3.5 ns and meets it now at 2.5 ns. It will miss again if the clk_srch tree grows by about
-1.1 ns, because the constraints should time that chain's ports on pclk.
+This record ends at the routed layout, its views, the flat timing and the clock tree
+measurements. The whole sign-off of this layout is run 8.
