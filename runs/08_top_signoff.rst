@@ -22,7 +22,10 @@ Whole run of ``signoff/mancos_tse.toml`` on the routed top of run 5 (flow of com
      - 9 of 11 runs on the final netlist fail from random start 3; seeds 1 and 2, all ones
        and the synthesized netlist pass. Result words show only the top predicate hitting,
        so a configuration write to predicates 0 to 4 is lost.
-     - open, cause not found
+     - when the reset synchronizer and the lane reset stage start at 0, the lanes' rst_n
+       never falls in two-state simulation and the predicates' gated configuration clock
+       never ticks, so VALUE and MASK keep random values; the gate now also opens while
+       rst_n is low (commit ``80106e6``)
 
 The run ended ``SIGNOFF FAIL mancos_tse (not signed off): 26 passed; failed: gatesim,
 structure, crossings, levels``. The levels check itself passed (the lane's whole run passed);
@@ -32,7 +35,7 @@ the throughput goal, mutants 27 of 30 and 19 of 20, LVS and the DRC deck clean (
 48 minutes), IR drop within its limit, no routing violation and no antenna fault, 160.7 mW on
 the workload. ``runs/signoff.csv`` holds its recorded figures. The top was rebuilt with the
 new scan port constraints while the DRC deck ran; structure and crossings were run again on
-the rebuilt top with ``--only`` and pass, and gatesim fails there as before.
+the rebuilt top with ``--only`` and pass, and gatesim failed there as before, until the gate fix.
 
 The rebuilt top met timing at both corners after the finish stage (clk_srch setup +1.811 ns
 slow, hold +0.103 ns fast, on clk_fill). ``make gatesim GATE_STAGE=final`` on the final
