@@ -24,8 +24,10 @@ Whole run of ``signoff/mancos_tse.toml`` on the routed top of run 5 (flow of com
        so a configuration write to predicates 0 to 4 is lost.
      - when the reset synchronizer and the lane reset stage start at 0, the lanes' rst_n
        never falls in two-state simulation and the predicates' gated configuration clock
-       never ticks, so VALUE and MASK keep random values; the gate now also opens while
-       rst_n is low (commit ``80106e6``)
+       never ticks, so VALUE and MASK keep random values. Opening the gate while rst_n is low
+       put the lane's reset tree into the gate enable: the lane then missed setup by
+       0.279 ns at the slow corner before detailed routing, so the change was reverted.
+       Open.
 
 The run ended ``SIGNOFF FAIL mancos_tse (not signed off): 26 passed; failed: gatesim,
 structure, crossings, levels``. The levels check itself passed (the lane's whole run passed);
@@ -35,7 +37,7 @@ the throughput goal, mutants 27 of 30 and 19 of 20, LVS and the DRC deck clean (
 48 minutes), IR drop within its limit, no routing violation and no antenna fault, 160.7 mW on
 the workload. ``runs/signoff.csv`` holds its recorded figures. The top was rebuilt with the
 new scan port constraints while the DRC deck ran; structure and crossings were run again on
-the rebuilt top with ``--only`` and pass, and gatesim failed there as before, until the gate fix.
+the rebuilt top with ``--only`` and pass, and gatesim fails there as before.
 
 The rebuilt top met timing at both corners after the finish stage (clk_srch setup +1.811 ns
 slow, hold +0.103 ns fast, on clk_fill). ``make gatesim GATE_STAGE=final`` on the final
