@@ -18,13 +18,11 @@ module tse_predicate (
     reg [71:0] mask;
 
     // Clock VALUE and MASK only for a write to this predicate
-    // The gate also opens while rst_n is low, so the registers see clock edges in reset
-    // and no start state survives a reset whose assertion came without an edge.
     wire config_clock;
 
     tse_clock_gate u_gate_config (
         .clk_in      (clk_srch),
-        .enable      (cfg_write | !rst_n),
+        .enable      (cfg_write),
         .test_enable (scan_en),
         .clk_out     (config_clock)
     );
