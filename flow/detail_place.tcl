@@ -55,6 +55,36 @@ while {1} {
     puts "place: scan enable tree level $level has $made buffers"
     incr level
 }
+
+# One root buffer beside the port, so that the port's own net stays
+# short: repairs leave the net of a port under case analysis as it is,
+# and may then buffer everything behind the root.
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] > 1} {
+    set name "scan_en_tree_root"
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm X] connect $net
+    set pin_box [[lindex [[$block findBTerm $scan_enable] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation \
+        [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $width)}] \
+        [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $height)}]
+    $buffer setPlacementStatus PLACED
+    puts "place: scan enable root buffer beside the port, [llength $loads] loads"
+}
 global_connect
 
 # Repair slew, load and fanout, then legalize
