@@ -198,6 +198,14 @@ domain. Each asserts asynchronously and releases through a ``tse_reset_sync`` in
 clk_srch and pclk. The lanes receive a pipelined copy of the search reset released on a
 clk_srch edge. In test mode the synchronizers are bypassed and the pins control reset.
 
+Registers behind a storage clock gate that need a reset value (the predicates' VALUE and
+MASK) reset asynchronously and, in addition, see clock edges during reset: each such gate
+also opens while a register sampled from the lane reset on clk_srch shows reset, and the
+write stays qualified by its own enable, so the one open edge after release changes
+nothing. They are then cleared even where the lane reset is low from the start and never
+falls, as in a two-state simulation from a random start, and the reset tree stays out of
+the gate's enable path.
+
 A reset of one domain alone leaves the other running (see the interface's Resets section).
 No port accepts a transfer while the logic behind it is in reset: ``fill_ready`` and
 ``match_valid`` are low during ``rst_n``, ``apb_pready`` is low during ``presetn``, and an APB

@@ -38,7 +38,7 @@ while {1} {
     for {set first 0} {$first < [llength $loads]} {incr first $scan_en_fanout} {
         set group [lrange $loads $first [expr {$first + $scan_en_fanout - 1}]]
         set name "scan_en_tree_${level}_$made"
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set buffer [odb::dbInst_create $block $buffer_master $name]
         foreach load $group {
             set iterm [lindex $load 2]
@@ -56,6 +56,7 @@ while {1} {
     incr level
 }
 
+# Nets and cells take different names, which a netlist needs.
 # One root buffer beside the port, so that the port's own net stays
 # short: repairs leave the net of a port under case analysis as it is,
 # and may then buffer everything behind the root.
@@ -67,7 +68,7 @@ foreach iterm [$enable_net getITerms] {
 }
 if {[llength $loads] > 1} {
     set name "scan_en_tree_root"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     foreach iterm $loads {
         $iterm disconnect
