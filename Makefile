@@ -64,6 +64,8 @@ help:
 	@echo "  make handoff                              GDS, views, netlists and constraints of both levels"
 	@echo "Checks:"
 	@echo "  make lint bench early equiv check-floorplan signoff-bench ci tools-check"
+	@echo "  make gatesim flat-timing clock-tree utilization latency"
+	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions
 # A new version of a tool reruns every step that uses it.
@@ -235,13 +237,32 @@ lint:
 bench:
 	@$(STEP) mancos_tse bench tclsh tools/bench.tcl designs/mancos_tse.json
 
-# Sign-off checks of the sources and the bench, both levels
+# Sign-off checks of the sources, the bench, its coverage and mutants,
+# both levels
 .PHONY: signoff-bench
 signoff-bench:
 	@status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.bench || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || status=1; \
 	done; \
+	exit $$status
+
+# Whole sign-off of both levels from their sources, one level at a time,
+# then the project's own checks on the final netlists and layouts
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
+
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) gatesim GATE_STAGE=final || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) utilization || status=1; \
+	$(MAKE) latency || status=1; \
 	exit $$status
 
 # Early sign-off of the constraints on each placed level

@@ -28,6 +28,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "tse_lane"
 lef = "$lane_views/tse_lane.lef"
 gds = "build/tse_lane/final.gds"
+report = "build/signoff/tse_lane/report.json"
 lib = { slow = "$lane_views/tse_lane_slow.lib", typical = "$lane_views/tse_lane_typ.lib", fast = "$lane_views/tse_lane_fast.lib" }
 
 # Scan
