@@ -61,9 +61,9 @@ help:
 	@echo "  make LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-image"
 	@echo "  make synth floorplan pdn place images     both levels, lane first"
 	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views LEVEL-congestion"
-	@echo "  make handoff                              GDS, views, netlists and constraints of both levels"
+	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
-	@echo "  make lint bench early equiv check-floorplan signoff-bench ci tools-check"
+	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
 	@echo "  make gatesim flat-timing clock-tree utilization latency"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
@@ -208,11 +208,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call view_files,$(level)))
+	@$(MAKE) --no-print-directory bench assertions
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/mancos_tse/assertions.rpt $(HANDOFF)/
 	@for level in $(LEVELS); do \
 	    dir=$(HANDOFF)/$$level; \
 	    rm -rf $$dir; \
 	    mkdir -p $$dir; \
-	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $$dir/; \
+	    cp $(BUILD)/$$level/final.gds $$dir/$$level.gds; \
+	    cp $(BUILD)/$$level/final.v $$dir/$$level.v; \
 	    cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $$dir/; \
 	    cp constraints/$$level.*.sdc $$dir/; \
 	    echo "handoff: $$level in $$dir"; \
@@ -236,6 +240,16 @@ lint:
 .PHONY: bench
 bench:
 	@$(STEP) mancos_tse bench tclsh tools/bench.tcl designs/mancos_tse.json
+
+# Assertion results of the last bench run, and the report's own test
+.PHONY: assertions assertions-test
+assertions:
+	@$(STEP) mancos_tse assertions tclsh scripts/assertion_report.tcl designs/mancos_tse.json \
+	    $(BUILD)/mancos_tse/bench.log $(BUILD)/mancos_tse/assertions.rpt
+
+assertions-test:
+	@$(STEP) mancos_tse assertions_test tclsh scripts/assertion_report_test.tcl designs/mancos_tse.json \
+	    $(BUILD)/mancos_tse/assertions_test
 
 # Sign-off checks of the sources, the bench, its coverage and mutants,
 # both levels
@@ -293,7 +307,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test
 
 .PHONY: clean
 clean:

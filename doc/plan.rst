@@ -785,12 +785,13 @@ of the north edge. scan_clk stands between clk_srch and pclk, beside both root m
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit ``8a294cc``. The routed lane of that RTL measured 694,810 um2
-of standard cells, clock and repair buffers included (run 6 in ``runs/``). At 56% that
-cell area needs 1,240,732 um2 of free core, and with the four SRAMs (600,410 um2) a core of
-1,841,142 um2, which at a height of 1.4 times the width is 1,146.8 x 1,605.5 um. The core
-in use, 1,150.08 x 1,610.28 um (1,851,951 um2), is 0.6% larger, and the lane measures 55.5%,
-so the outline stands.
+The RTL was frozen at commit ``8a294cc``. One change followed, at ``157af52``, for a
+gate-level run from a random start state that failed (run 9 in ``runs/``). The routed lane
+of that RTL measured 697,238 um2 of standard cells, clock and repair buffers included
+(run 9). At 56% that cell area needs 1,245,068 um2 of free core, and with the four SRAMs
+(600,410 um2) a core of 1,845,478 um2, which at a height of 1.4 times the width is
+1,148.1 x 1,607.4 um. The core in use, 1,150.08 x 1,610.28 um (1,851,951 um2), is 0.4%
+larger, and the lane measures 55.7%, so the outline stands.
 
 .. list-table::
    :header-rows: 1
