@@ -35,6 +35,14 @@ pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006
 pnr_run = env STAGE=$(1) STAGE_SCRIPT=$(2) LEVEL=$(3) BUILD_DIR=$(4) SDC=$(5) \
     $(PNR_TOOL) --no-guess --allow $(pnr_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
 
+# Hand-off constraints of one mode: $(1) level, $(2) build folder, $(3)
+# SDC. In shift mode the lanes' clk_srch and clk_fill pins carry one clock,
+# which the lanes' timing views can't tell (STA-3792, STA-3793); that
+# matters to timing across the views, not to the constraints written here.
+sdc_allow = $(pnr_allow),STA-3792,STA-3793
+sdc_run = env STAGE=handoff_sdc STAGE_SCRIPT=flow/handoff_sdc.tcl LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) \
+    $(PNR_TOOL) --no-guess --allow $(sdc_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
+
 # Equivalence of a placed netlist with the RTL: $(1) level, $(2) RTL files,
 # $(3) include folders, $(4) netlist, $(5) synthesis stages, $(6) clocks,
 # $(7) resets as NAME=LEVEL, $(8) work folder
