@@ -40,6 +40,7 @@ mancos_tse_box_views := $(LANE_VIEWS)/tse_lane.lef $(LANE_VIEWS)/tse_lane_slow.l
 # Views of a level at every corner, and the lane's views and layout at
 # the top
 CORNERS := slow typ fast
+MODES   := func scan_shift
 view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 tse_lane_corner_views   :=
 tse_lane_block_gds      :=
@@ -187,6 +188,13 @@ $$(call view_files,$(1)) &: $$($(1)_dir)/views/views.sig
 	    CORNER=$$$$corner $(STEP) $(1) views_$$$$corner $$(call pnr_run,views,flow/views.tcl,$(1),$$($(1)_dir),$$($(1)_dir)/views/views.sdc); \
 	done
 
+# Constraints of each mode as applied to the routed level, for the hand-off
+$$(eval $$(call signature,$$($(1)_dir)/views/handoff_sdc.sig,$$($(1)_dir)/final.def $$(call view_files,$(1)) $$(wildcard constraints/$(1).*.sdc) flow/handoff_sdc.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$(foreach mode,$(MODES),$$($(1)_dir)/views/$(1).$$(mode).sdc) &: $$($(1)_dir)/views/handoff_sdc.sig
+	@for mode in $(MODES); do \
+	    MODE=$$$$mode $(STEP) $(1) handoff_sdc_$$$$mode $$(call sdc_run,$(1),$$($(1)_dir),constraints/$(1).$$$$mode.sdc); \
+	done
+
 # Congestion map of the global routes for the documents
 doc/images/$(1)_congestion.png: $$($(1)_dir)/9_route_global.def flow/congestion_map.py
 	@mkdir -p $$(@D)
@@ -207,7 +215,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call view_files,$(level)))
+handoff_files = $(BUILD)/$(1)/final.gds $(call view_files,$(1)) $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc)
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@$(MAKE) --no-print-directory bench assertions
 	@mkdir -p $(HANDOFF)
 	@cp $(BUILD)/mancos_tse/assertions.rpt $(HANDOFF)/
@@ -218,7 +227,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call view_files
 	    cp $(BUILD)/$$level/final.gds $$dir/$$level.gds; \
 	    cp $(BUILD)/$$level/final.v $$dir/$$level.v; \
 	    cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $$dir/; \
-	    cp constraints/$$level.*.sdc $$dir/; \
+	    cp $(foreach mode,$(MODES),$(BUILD)/$$level/views/$$level.$(mode).sdc) $$dir/; \
 	    echo "handoff: $$level in $$dir"; \
 	done
 
