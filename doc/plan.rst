@@ -884,8 +884,8 @@ their gates are held open in shift mode.
        chains), and the pclk root mux (one chain)
 
 The placement stage writes each chain's root, length and ends to
-``build/LEVEL/6_scan_chains.rpt``. The chains are of unequal length, about 2,070 flops on
-each clk_srch chain of the lane against 518 on its clk_fill chain, and shift time follows
+``build/LEVEL/6_scan_chains.rpt``. The chains are of unequal length, 1,967 or 1,968 flops on
+each clk_srch chain of the lane against 519 on its clk_fill chain, and shift time follows
 the longest one. No chain of the top ends on the first stage of a synchronizer.
 
 Lane port budgets

@@ -1,0 +1,196 @@
+Mancos-TSE integration notes
+============================
+
+Mancos-TSE is delivered as one hardened block, ``mancos_tse``, which holds four copies of
+the hardened lane ``tse_lane``. You place it as a black box from its abstract and time it
+from its Liberty views. The ports and registers are specified in ``doc/interface.rst`` and
+the design in ``doc/plan.rst``. Figures here come from run 9 in ``runs/`` unless a row names
+another run.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below into ``build/handoff/``, one folder a level. The
+lane's files are needed only to look inside the top, for example for flat timing or a
+merged DRC run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout, with the lanes and SRAMs merged in at the top
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins and supply pins, and every layer that the level uses
+       blocked over the whole outline
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the SRAMs' fast
+       view at -55 C), each written in a session with only its own corner loaded
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - Parasitics of the routed level. The kit's extraction rules are nominal only, so
+       all three hold nominal values.
+   * - ``LEVEL.v``
+     - Routed netlist
+   * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - Constraints of each mode as applied to the routed level
+   * - ``assertions.rpt``
+     - The RTL's named assertions and the outcome of each testbench run
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 4,845.12 x 1,939.14 um (9.395 mm2), origin at the south-west corner
+   * - Signal layers inside
+     - Metal1 to TopMetal1; the abstract blocks them all over the die, so route around it
+   * - Supply pins
+     - ``VDD`` and ``VSS`` as TopMetal2 straps, 5 um wide at a 40 um pitch, running east to
+       west across the die
+   * - West edge
+     - Fill port (``fill_*``), ``fill_ready`` and ``phase_fill``, on Metal3 and Metal5
+   * - East edge
+     - Match port (``match_*``) and ``phase_match``, on Metal3 and Metal5
+   * - North edge
+     - APB (``apb_*``), then clocks, resets and ``phase_sync`` at the centre, then the test
+       ports, on Metal4 and Metal2
+
+The fill pins run from y = 942 um to 1,588 um on the west edge, level with lane 0's fill
+inputs, with ``fill_ready`` and ``phase_fill`` just above them. The match pins run from
+y = 1,706 um to 1,913 um on the east edge. Place the trace DRAM controller's fill interface to the west and the host DMA
+block's match interface to the east, so that both buses run straight.
+
+Clocks
+------
+
+clk_srch comes from the chip's clock tree at 120 MHz. The block divides it by 2 and by 4
+for clk_fill and clk_seq, and its own tree takes all three to their registers. The
+insertion delay from the clk_srch pin to the registers is given in the timing views, and
+measured flat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - clk_srch (ns)
+     - clk_fill (ns)
+     - clk_seq (ns)
+   * - slow
+     - 2.777
+     - 2.744
+     - 2.727
+   * - fast
+     - 1.222
+     - 1.189
+     - 1.190
+
+The specification allows 5.1 ns. Balance the trace DRAM controller and the host DMA block,
+which share the clk_srch root, to these figures, because both ports are timed from the
+block's mean register clock arrival. pclk (50 MHz) is asynchronous and may come from any
+root. scan_clk (25 MHz) is used only with ``test_mode`` high.
+
+The divided clocks take their phase from ``phase_sync``. You must pulse ``phase_sync``
+at least once after power-up and before ``rst_n`` is released. The expected use is a strobe
+every fourth clk_srch cycle from the chip's phase source, shared by every block on the
+same root, so that all of them see the same clk_fill and clk_seq edges.
+``phase_fill`` and ``phase_match`` show the phase in use.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - Fill port, ``fill_ready``
+     - clk_fill
+     - 7.5 ns input and output delay
+   * - Match port
+     - clk_seq
+     - 13.3 ns input and output delay
+   * - APB, ``scan_in[19]``, ``scan_out[19]``
+     - pclk
+     - 10 ns input and output delay
+   * - ``phase_sync``, ``phase_fill``, ``phase_match``, other scan ports
+     - clk_srch
+     - 4.167 ns input and output delay
+
+Every budget counts from the block's mean register clock arrival, and every minimum
+delay is 0. In the hand-off constraints each budget names the register clock pin nearest
+that mean as its reference pin. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps, with 5% on-chip variation.
+
+Resets
+------
+
+``rst_n`` resets the search side and ``presetn`` the APB side. Each asserts
+asynchronously and is released inside the block through a two-stage synchronizer, so
+either may come from any source. ``doc/interface.rst`` gives what each reset does alone
+and what an access in the first cycle after it sees. The divider phase is kept through
+both resets.
+
+Test
+----
+
+``test_mode`` high selects scan_clk at both clock roots, holds the divider gates open and
+bypasses the reset synchronizers. ``scan_en`` high opens the storage clock gates and
+shifts every chain. There are 20
+chains, each with its own ``scan_in`` and ``scan_out`` pin. Chain 4k to 4k+3 runs through
+lane k and chains 16 to 19 through the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flops each
+     - Clock root
+   * - 4k, 4k+1, 4k+2 (each lane)
+     - 1,968, 1,968, 1,967
+     - clk_srch
+   * - 4k+3 (each lane)
+     - 519
+     - clk_fill
+   * - 16, 17, 18
+     - 1,345 each
+     - clk_srch
+   * - 19
+     - 88
+     - pclk
+
+One load of the longest chain takes 1,968 scan_clk cycles, 78.7 us at 25 MHz. Hold
+both resets high while the chains shift. Chain 19 runs through the APB registers, so its
+ports are timed on pclk in functional mode.
+
+Power
+-----
+
+The testbench's sustained workload draws 161.4 mW at the typical corner, the four lanes
+included. With both supplies fed at every TopMetal2 strap, the static drop is 0.289% of
+the supply in the top and 0.067% in each lane. The specification allows 3% per rail in
+all, so the chip's grid up to the block's straps may take the remaining 2.64%. The block's
+figures take each strap as held at the supply over its whole length. A strap fed only at
+its ends adds a drop of its own, which the chip's analysis must include.
+
+What was checked
+----------------
+
+Both levels passed the whole sign-off (``SIGNOFF PASS``): timing in both modes at the slow
+and fast corners, clock-domain crossings, equivalence with the RTL, DRC and LVS on the
+kit's decks with no waiver, antennas, IR drop and the testbench, its coverage and mutants
+on RTL and netlists. Flat timing across the hierarchy, clock insertion and skew, scan
+shift through every chain and a four-state start of the top ran as the project's own
+checks, and passed. Crosstalk was not analyzed, because no limit asks for it and the
+router's repair against it was turned off. Current density in the grid was not checked.
+The open items are in the README.
