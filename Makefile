@@ -65,7 +65,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization latency"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions
@@ -285,6 +285,7 @@ signoff: handoff
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) utilization || status=1; \
+	$(MAKE) current-density || status=1; \
 	$(MAKE) latency || status=1; \
 	exit $$status
 
@@ -316,7 +317,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test
 
 .PHONY: clean
 clean:
@@ -375,6 +376,23 @@ utilization: $(BUILD)/tse_lane/final.def $(BUILD)/mancos_tse/final.def
 	done; \
 	grep -h "^PASS\|^FAIL\|^note" $(foreach level,$(LEVELS),$(BUILD)/$(level)/utilization.log); \
 	exit $$status
+
+# Current density of the supply grids, from the drop analysis of each
+# level's whole sign-off run
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+.PHONY: current-density current-density-test
+current-density:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(STEP) $$level current_density tclsh scripts/current_density.tcl $(TECH_LEF) \
+	        build/signoff/$$level/ir $$level || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL" $(foreach level,$(LEVELS),$(BUILD)/$(level)/current_density.log); \
+	exit $$status
+
+current-density-test:
+	@$(STEP) mancos_tse current_density_test tclsh scripts/current_density_test.tcl $(TECH_LEF) \
+	    $(BUILD)/mancos_tse/current_density_test
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef): $(BUILD)/%/7_place_detail.spef: $(BUILD)/%/7_place_detail.def scripts/placed_parasitics.tcl
 	@$(STEP) $* placed_parasitics env LEVEL=$* LAYOUT_DEF=$< SPEF=$@ $(call measure_run,scripts/placed_parasitics.tcl)
