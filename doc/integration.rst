@@ -191,6 +191,9 @@ and fast corners, clock-domain crossings, equivalence with the RTL, DRC and LVS 
 kit's decks with no waiver, antennas, IR drop and the testbench, its coverage and mutants
 on RTL and netlists. Flat timing across the hierarchy, clock insertion and skew, scan
 shift through every chain and a four-state start of the top ran as the project's own
-checks, and passed. Crosstalk was not analyzed, because no limit asks for it and the
-router's repair against it was turned off. Current density in the grid was not checked.
-The open items are in the README.
+checks, and passed. The supply grids' current on the workload, from the sign-off's drop
+analysis, stays within the technology LEF's DC limits, taking each wire at its layer's
+minimum width and each via as one cut. The highest share is 56% of that bound on a Metal1
+rail of the top, which is 0.44 um wide, so the rail carries about a fifth of its limit
+(run 10). Crosstalk was not analyzed, because no limit asks for it and the router's repair
+against it was turned off. The open items are in the README.

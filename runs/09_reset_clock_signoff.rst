@@ -159,7 +159,7 @@ The top's survivors 0, 25 and control 99 are the mutations of run 4's survivors 
 control 98 (lane 0 ``match_valid`` and the fill write enable at window start, two block
 wraps in one cycle), redrawn because the RTL changed, and change no output for the same
 reasons. The static drops of the two levels add up to 0.36% of the supply, against the
-specification's 2%.
+specification's 3% per rail (2% for the lane and 1% for the top).
 
 Flat measurements
 -----------------

@@ -98,3 +98,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none (top 7 edges, lane 986, free tracks left)
      - 0, deck clean
      - lane 55.7%, top 21.6%
+   * - 10
+     - both, rebuilt from an empty build folder; ``make signoff``
+     - GDS, SIGNOFF PASS at both levels
+     - +0.725 lane, +1.551 top, +0.735 flat
+     - 0
+     - +0.114 lane, +0.055 top, +0.037 flat
+     - none (as run 9)
+     - 0, deck clean
+     - lane 55.7%, top 21.6%
