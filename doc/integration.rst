@@ -196,6 +196,7 @@ analysis, stays within the technology LEF's DC limits, taking each wire at its l
 minimum width and each via as one cut. The highest share is 56% of that bound on a Metal1
 rail of the top, which is 0.44 um wide, so the rail carries about a fifth of its limit
 (run 10). Crosstalk was not analyzed, because no limit asks for it and the router's repair
-against it was turned off. The GDS holds no metal or active fill, and the kit's density
-rules were not run on it, so the chip's fill step must cover the block's area and its
-density check must include it. The open items are in the README.
+against it was turned off. The GDS holds no metal or active fill. The kit's density deck
+on it finds every layer but GatPoly under its minimum density and none over its maximum
+(Metal2 is lowest, at 15.5% against 35%; run 10), so the chip's fill step must cover the
+block's area, or the block must get fill of its own before tape-out. The open items are in the README.

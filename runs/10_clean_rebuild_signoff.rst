@@ -108,6 +108,74 @@ with each wire taken at its layer's minimum width and each via as one cut:
 
 The rails are 0.44 um wide, so the worst rail carries about a fifth of its real limit.
 
+Release bars
+------------
+
+``signoff run --release`` on each level afterwards, one at a time, each with its own
+``--out``::
+
+   SIGNOFF PASS tse_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS mancos_tse: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release of over 10,000 cells the sign-off leaves the kit's extra DRC rules out, which
+the whole runs above include. Its DRC then took 10 minutes on the lane.
+
+Density
+-------
+
+The sign-off leaves the kit's density rules out, because they hold only after fill, and the
+GDS holds no fill. ``make density`` runs the kit's density deck on each level's GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule (%)
+     - Lane (%)
+     - Top, lanes included (%)
+   * - Activ
+     - 35 to 55
+     - 34.82
+     - 33.50
+   * - GatPoly
+     - 15 or more
+     - 21.81
+     - 22.94
+   * - Metal1
+     - 35 to 60
+     - 31.09
+     - 28.29
+   * - Metal2
+     - 35 to 60
+     - 18.71
+     - 15.54
+   * - Metal3
+     - 35 to 60
+     - 23.12
+     - 20.14
+   * - Metal4
+     - 35 to 60
+     - 23.83
+     - 19.51
+   * - Metal5
+     - 35 to 60
+     - 21.70
+     - 19.08
+   * - TopMetal1
+     - 25 to 70
+     - 17.17
+     - 15.21
+   * - TopMetal2
+     - 25 to 70
+     - 0.00
+     - 24.96
+
+The deck also fails its windowed rules on Metal1 (top only) to Metal5. It took 6 minutes
+on the lane and 25 on the top.
+
+Every layer is under its minimum and none over its maximum, so fill only has to add. This
+stays open, in ``signoff/pending``.
+
 Size
 ----
 
