@@ -65,3 +65,9 @@ measure_allow = STA-3280,STA-3366,STA-9760,STA-9764
 measure_run = env STAGE=measure STAGE_SCRIPT=$(1) \
     $(PNR_TOOL) --no-guess --allow $(measure_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
 measure_command = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# Timing with switching neighbours: $(1) script. The top's shift mode lets
+# the two messages of the hand-off constraints pass too (see sdc_allow).
+crosstalk_allow = $(measure_allow),STA-3792,STA-3793
+crosstalk_run = env STAGE=measure STAGE_SCRIPT=$(1) \
+    $(PNR_TOOL) --no-guess --allow $(crosstalk_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
