@@ -65,7 +65,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency density"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency density crosstalk"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions
@@ -317,7 +317,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test
 
 .PHONY: clean
 clean:
@@ -393,6 +393,29 @@ current-density:
 current-density-test:
 	@$(STEP) mancos_tse current_density_test tclsh scripts/current_density_test.tcl $(TECH_LEF) \
 	    $(BUILD)/mancos_tse/current_density_test
+
+# Timing of the routed levels with switching neighbours, by the router's
+# model, which the sign-off leaves out. COUPLING=1 leaves them out too.
+COUPLING ?= 2
+.PHONY: crosstalk crosstalk-test
+crosstalk: $(routed_views)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    for mode in $(FLAT_MODES); do \
+	        for corner in $(FLAT_CORNERS); do \
+	            $(STEP) $$level crosstalk_$${mode}_$$corner env COUPLING=$(COUPLING) CORNER=$$corner MODE=$$mode \
+	                LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC=constraints/$$level.$$mode.sdc \
+	                REPORT=$(BUILD)/$$level/crosstalk/$$mode.$$corner.rpt \
+	                $(call crosstalk_run,scripts/crosstalk_estimate.tcl) || status=1; \
+	        done; \
+	    done; \
+	done; \
+	grep -h "^PASS crosstalk\|^FAIL crosstalk" $(foreach level,$(LEVELS),$(BUILD)/$(level)/crosstalk_*.log); \
+	exit $$status
+
+crosstalk-test: $(call view_files,tse_lane)
+	@$(STEP) tse_lane crosstalk_test env TIMING_COMMAND="$(call crosstalk_run,scripts/crosstalk_estimate.tcl)" \
+	    tclsh scripts/crosstalk_estimate_test.tcl $(BUILD)/tse_lane $(BUILD)/tse_lane/crosstalk_test
 
 # Density of each level's GDS by the kit's own deck
 # The sign-off leaves density out, since it holds only after fill, and the

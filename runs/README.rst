@@ -107,3 +107,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none (as run 9)
      - 0, deck clean
      - lane 55.7%, top 21.6%
+   * - 11
+     - both, timing with switching neighbours; lane repair trial
+     - estimate on run 10's layouts; trial routed
+     - -1.607 lane, -0.275 top (trial lane +0.205)
+     - n/a
+     - -0.241 lane, -0.110 top (trial lane +0.040)
+     - none
+     - 0 (trial lane)
+     - trial lane 58.2%

@@ -1,0 +1,93 @@
+Run 11: timing with switching neighbours
+========================================
+
+The sign-off times each level with extracted parasitics and 5% OCV, and leaves out what
+switching neighbours do to a net's delay. ``make crosstalk`` times run 10's routed levels
+again, at both corners and in both modes, with the router's model of coupled wires, in
+which the coupling capacitance to a neighbour that switches in the same window counts
+twice for late edges and speeds up early ones. With the neighbours left out
+(``COUPLING=1``) the same script reads the lane at +0.733 ns setup and +0.345 ns hold,
+close to the sign-off's +0.725 and +0.363 ns. The figures are the router's estimate, not a
+sign-off.
+
+Run 10's layouts
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup WNS (ns), endpoints missing
+     - Hold WNS (ns), endpoints missing
+   * - lane, func, slow
+     - -1.607, 388
+     - -0.241, 185
+   * - lane, func, fast
+     - +1.294, 0
+     - -0.160, 136
+   * - lane, scan_shift, slow
+     - +11.883, 0
+     - +0.242, 0
+   * - lane, scan_shift, fast
+     - +13.423, 0
+     - -0.041, 178
+   * - top, func, slow
+     - -0.275, 15
+     - +0.036, 0
+   * - top, func, fast
+     - +2.366, 0
+     - -0.069, 21
+   * - top, scan_shift, slow
+     - +16.167, 0
+     - -0.042, 4
+   * - top, scan_shift, fast
+     - +19.841, 0
+     - -0.110, 55
+
+In the lane, 330 of the 388 setup misses end in the decoder and 55 in the match FIFO. The
+worst runs from ``u_reader.scan_half`` into the decoder's alignment table, where one
+``sg13g2_a22oi_1`` drives a long net and takes 3.14 ns. Every hold miss at the slow corner,
+and 127 of 136 at the fast, ends on an SRAM input, whose hold time (0.34 ns at the fast
+corner) the hold buffers meet only narrowly, and which a faster early edge then misses.
+The top's figures count its own wires only, since the lanes are timed by their views.
+
+Repair with neighbours counted
+------------------------------
+
+As a trial, in a separate checkout and build folder, the lane's flow ran with the same
+model during every timing repair (after the tree, on the global routes and after detailed
+routing). It routed with no rule or antenna violation, and every mode and corner then
+passed with the neighbours counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run 10
+     - Trial
+   * - Setup / hold WNS, func slow, neighbours counted (ns)
+     - -1.607 / -0.241
+     - +0.205 / +0.178
+   * - Hold WNS, func fast and scan_shift fast, neighbours counted (ns)
+     - -0.160, -0.041
+     - +0.094, +0.040
+   * - Setup / hold WNS, func slow, neighbours left out (ns)
+     - +0.733 / +0.345
+     - +0.498 / +0.389
+   * - Placed cells, of them hold buffers
+     - 38,067, 2,158
+     - 41,451, 4,946
+   * - Cell area, utilization as the plan defines it
+     - 697,238 um2, 55.7%
+     - 728,783 um2, 58.2%
+
+The trial is not taken over. At 58.2% the lane is above the floorplan's band of 55 to 57%,
+so the outline would have to be derived again from the new cell area (about 1,165 x 1,630
+um at 56%), and the top with it. The top's flow under the same model stopped after the
+tree: its lane views cannot show that each lane's clk_srch and clk_fill pins switch as
+one, which that model needs.
+
+Crosstalk stays open, in ``signoff/pending``. The next steps are the lane's outline for
+the trial's cell area, the top's flow under the model, and a whole sign-off of both.
+``make crosstalk-test`` passes the clean lane without neighbours and fails it with 3 ns of
+setup uncertainty on clk_srch.
