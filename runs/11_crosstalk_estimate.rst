@@ -54,7 +54,7 @@ The top's figures count its own wires only, since the lanes are timed by their v
 Repair with neighbours counted
 ------------------------------
 
-As a trial, in a separate checkout and build folder, the lane's flow ran with the same
+As a first trial, in a separate checkout and build folder, the lane's flow ran with the same
 model during every timing repair (after the tree, on the global routes and after detailed
 routing). It routed with no rule or antenna violation, and every mode and corner then
 passed with the neighbours counted:
@@ -64,7 +64,7 @@ passed with the neighbours counted:
 
    * - Lane
      - Run 10
-     - Trial
+     - First trial
    * - Setup / hold WNS, func slow, neighbours counted (ns)
      - -1.607 / -0.241
      - +0.205 / +0.178
@@ -81,13 +81,50 @@ passed with the neighbours counted:
      - 697,238 um2, 55.7%
      - 728,783 um2, 58.2%
 
-The trial is not taken over. At 58.2% the lane is above the floorplan's band of 55 to 57%,
-so the outline would have to be derived again from the new cell area (about 1,165 x 1,630
-um at 56%), and the top with it. The top's flow under the same model stopped after the
-tree: its lane views cannot show that each lane's clk_srch and clk_fill pins switch as
-one, which that model needs.
+At 58.2% the lane is above the floorplan's band of 55 to 57%. Most of the growth was hold
+buffers: under the model, 1,314 of the 1,516 hold endpoints that the routed repair found
+missed only its 0.10 ns margin, which the model's own slacks already cover.
 
-Crosstalk stays open, in ``signoff/pending``. The next steps are the lane's outline for
-the trial's cell area, the top's flow under the model, and a whole sign-off of both.
-``make crosstalk-test`` passes the clean lane without neighbours and fails it with 3 ns of
-setup uncertainty on clk_srch.
+Repair after routing only
+-------------------------
+
+A second trial counted the neighbours only in the repair after detailed routing, where the
+parasitics are extracted, with a hold margin of 0.08 ns there in place of 0.10. With a
+margin of 0.05 ns, four SRAM inputs were still 0.056 ns short at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run 10
+     - Second trial
+   * - Setup / hold WNS, func slow, neighbours counted (ns)
+     - -1.607 / -0.241
+     - +0.252 / +0.042
+   * - Hold WNS, func fast and scan_shift fast, neighbours counted (ns)
+     - -0.160, -0.041
+     - +0.073, +0.010
+   * - Setup / hold WNS, func slow and fast, neighbours left out (ns)
+     - +0.733 / +0.345, +1.383 / +0.110
+     - +0.734 / +0.344, +1.415 / +0.102
+   * - Placed cells, of them hold buffers
+     - 38,067, 2,158
+     - 39,003, 2,644
+   * - Cell area, utilization as the plan defines it
+     - 697,238 um2, 55.7%
+     - 709,234 um2, 56.7%
+
+The lane then meets timing with its neighbours counted in every mode and corner, within
+the utilization band, so its outline stands. The top, rebuilt on that lane's views, routed
+with three antenna violations, on the fill hop into ``fill_in_data[470]`` of lanes 1 to 3
+(a cumulative Metal3 ratio of 240 against 200), where run 10 had none. Its own estimate
+still missed setup by 0.506 ns and hold by 0.165 ns. Counting the neighbours in the top's
+routed repair too met the top's estimate, once its lane views were let to take every
+neighbour of a lane pin as switching at any time, but left the same three antenna
+violations. Neither trial is taken over, because both need the top's antenna fault
+mended first and then a whole sign-off of both levels.
+
+Crosstalk stays open, in ``signoff/pending``. The next steps are the lane setting of the
+second trial, the fill-hop antenna fault at the top, the top's repair under the model, and a
+whole sign-off of both levels. ``make crosstalk-test`` passes the clean lane without
+neighbours and fails it with 3 ns of setup uncertainty on clk_srch.

@@ -110,9 +110,9 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
    * - 11
      - both, timing with switching neighbours; lane repair trial
      - estimate on run 10's layouts; trial routed
-     - -1.607 lane, -0.275 top (trial lane +0.205)
+     - -1.607 lane, -0.275 top (trials: lane +0.205, +0.252)
      - n/a
-     - -0.241 lane, -0.110 top (trial lane +0.040)
+     - -0.241 lane, -0.110 top (trials: lane +0.040, +0.010)
      - none
-     - 0 (trial lane)
-     - trial lane 58.2%
+     - 0 in the lane; 3 antenna violations at the top on the second trial's views
+     - trial lanes 58.2%, 56.7%
