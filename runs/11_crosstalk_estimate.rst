@@ -117,7 +117,13 @@ margin of 0.05 ns, four SRAM inputs were still 0.056 ns short at the slow corner
 The lane then meets timing with its neighbours counted in every mode and corner, within
 the utilization band, so its outline stands. The top, rebuilt on that lane's views, routed
 with three antenna violations, on the fill hop into ``fill_in_data[470]`` of lanes 1 to 3
-(a cumulative Metal3 ratio of 240 against 200), where run 10 had none. Its own estimate
+(a cumulative Metal3 ratio of 240 against 200), where run 10 had none. The top's wires of
+those nets are the same 25 um of Metal3 as in run 10, but the repair had rerouted lane 0's
+``fill_out_data[470]`` inside the lane, and the lane's abstract now gives the driver's
+diffusion on Metal5 instead of Metal3. The hop wire and the next lane's Metal3 input wire
+then see no diode, and the top puts no antenna cell between two lanes. An antenna cell
+beside each fill output inside the lane would protect the hop whatever the lane's routes
+do. Its own estimate
 still missed setup by 0.506 ns and hold by 0.165 ns. Counting the neighbours in the top's
 routed repair too met the top's estimate, once its lane views were let to take every
 neighbour of a lane pin as switching at any time, but left the same three antenna
@@ -125,6 +131,6 @@ violations. Neither trial is taken over, because both need the top's antenna fau
 mended first and then a whole sign-off of both levels.
 
 Crosstalk stays open, in ``signoff/pending``. The next steps are the lane setting of the
-second trial, the fill-hop antenna fault at the top, the top's repair under the model, and a
-whole sign-off of both levels. ``make crosstalk-test`` passes the clean lane without
+second trial, antenna cells at the lane's fill outputs, the top's repair under the model,
+and a whole sign-off of both levels. ``make crosstalk-test`` passes the clean lane without
 neighbours and fails it with 3 ns of setup uncertainty on clk_srch.
