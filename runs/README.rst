@@ -116,3 +116,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0 in the lane; 3 antenna violations at the top on the second trial's views
      - trial lanes 58.2%, 56.7%
+   * - 12
+     - both, repair after routing with neighbours counted; lane fill-output antenna cells (not taken over)
+     - GDS; SIGNOFF FAIL (lane record, top shift hold)
+     - +0.542 lane
+     - 0
+     - +0.106 lane, -0.020 top (shift mode, APB request synchronizer)
+     - none
+     - 0, lane deck clean
+     - lane 56.4%
