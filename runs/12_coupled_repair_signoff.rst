@@ -57,8 +57,9 @@ Every other check of the lane passed, DRC and LVS included: setup slack func slo
 / fast 0.542 / 1.131 / 1.369 ns, hold 0.340 / 0.188 / 0.106 ns, 37.6 mW, IR drop 0.073%.
 The lane's record check failed only because the slow setup slack moved by more than 2% of
 the period from the recorded 0.725 ns, as the new repair trades slack without neighbours
-for slack with them; a run with ``--record`` would take the new figure. The top was
-stopped in its DRC deck once its slack check had failed.
+for slack with them; a run with ``--record`` would take the new figure. At the top every
+check before the DRC deck passed but slack (gatesim, routing, power, IR, LVS, mutants and
+the rest), and the run was stopped in its DRC deck.
 
 The top's miss is the APB request into its synchronizer in shift mode, where pclk and
 clk_srch both carry scan_clk. In func mode that crossing has no hold check, so the flow's
