@@ -5,12 +5,13 @@ A trial of the fix that run 11 points to, in a separate checkout and build folde
 branch that did not land. Its changes, against commit ``aba8388``:
 
 * In the repair after detailed routing of each level (``tool_hook after_route``), the
-  router's timing counts coupled wires by its full model (``set_signoff_aim -plain
-  -coupling 2``), with a hold margin of 0.08 ns there in place of 0.10.
+  router's timing counts coupled wires by its full model (a coupling factor of 2, as the
+  crosstalk estimate uses), with a hold margin of 0.08 ns there in place of 0.10.
 * In the lane's global-route stage, an antenna cell beside each ``fill_out_*`` pin, as the
   top already has beside each lane input that it drives.
-* ``STA-3792`` and ``STA-3793`` pass in every layout stage, since the top's lane views
-  cannot show which lane pins switch together.
+* The router's two messages that the top's lane views cannot show which lane pins switch
+  together pass in every layout stage, as they already do in the hand-off constraints
+  step (``tools/tools.mk``).
 
 Then ``make signoff``.
 
