@@ -21,15 +21,18 @@ proc tool_options {command} {
 # Commands that only this router has, at fixed points of a stage
 # Its repair also buffers nets against crosstalk, which no limit asks for
 # and which crowds the top's routing, so that cure is turned off. After
-# detailed routing its own repair extracts, repairs and routes again. For
-# the crosstalk estimate its timing counts switching neighbours, by the
-# factor in COUPLING (1 leaves them out, 2 is its full model).
+# detailed routing its own repair extracts, repairs and routes again, with
+# its timing counting switching neighbours by the level's repair_coupling
+# and the hold margin for that. For the crosstalk estimate its timing
+# counts them by the factor in COUPLING (1 leaves them out, 2 is its full
+# model).
 proc tool_hook {point} {
     switch -- $point {
         before_repair {set_signoff_parts -noise_cures 0}
         coupled_timing {set_signoff_aim -plain -coupling $::env(COUPLING)}
         after_route   {
-            repair_routed_timing -hold_margin $::hold_margin \
+            set_signoff_aim -plain -coupling $::repair_coupling
+            repair_routed_timing -hold_margin $::coupled_hold_margin \
                 -extract_args [list -ext_model_file $::rcx_rules] \
                 -design_args [list -cap_margin $::design_margin -slew_margin $::design_margin]
         }

@@ -30,8 +30,12 @@ lint_run = $(SYNTH_TOOL) lint --top $(1) $(addprefix -I ,$(3)) $(kit_models) $(2
 # enclosure preference and current rules that it does not check
 # (DRT-9890); the kit's DRC deck checks the first two at sign-off. A
 # timing view leaves out exceptions that end inside the level (LPN-0006),
-# which makes it stricter than the level itself.
-pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006
+# which makes it stricter than the level itself. The repair after routing
+# counts switching neighbours, and at the top the lanes' timing views can't
+# show that each lane's clk_srch and clk_fill pins switch as one, or that
+# its rst_n ties gates within it (STA-3792, STA-3793); every neighbour of a
+# lane pin is then taken as switching at any time.
+pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006,STA-3792,STA-3793
 pnr_run = env STAGE=$(1) STAGE_SCRIPT=$(2) LEVEL=$(3) BUILD_DIR=$(4) SDC=$(5) \
     $(PNR_TOOL) --no-guess --allow $(pnr_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
 
