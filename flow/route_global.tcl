@@ -62,6 +62,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Antenna cells at the level's own outputs
+# A net from one lane's output to the next lane's input has no cell at
+# the top, so the lane gives each such output an antenna cell beside its
+# pin, on a wire that the top's check sees at the pin's own layer.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set port [$bterm getName]
+    foreach pattern $antenna_outputs {
+        if {[string match $pattern $port]} {
+            set box [$bterm getBBox]
+            add_antenna_cell [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            break
+        }
+    }
+}
+
 if {$antenna_count > 0} {
     global_connect
     join_regions

@@ -127,6 +127,13 @@ set alignment_limit 40
 # Antennas
 # Blocks whose edges get antenna cells at this level
 set antenna_blocks {tse_lane}
+set antenna_outputs {}
+
+# Repair on the routed layout with switching neighbours counted
+# As in the lane, the last repair times coupled wires by the router's
+# full model, with 0.08 ns of hold in hand.
+set repair_coupling 2
+set coupled_hold_margin 0.08
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so

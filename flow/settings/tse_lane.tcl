@@ -107,8 +107,19 @@ set block_pin_spread 0.0
 set block_pin_cells {}
 
 # Antennas
-# Blocks whose edges get antenna cells at this level
+# Blocks whose edges get antenna cells at this level, and the level's
+# outputs that feed the next lane directly at the top
 set antenna_blocks {}
+set antenna_outputs {fill_out_*}
+
+# Repair on the routed layout with switching neighbours counted
+# The sign-off leaves crosstalk out, but with it the decoder's alignment
+# loop misses setup by 1.6 ns and the SRAM inputs miss hold (run 11), so
+# the last repair times coupled wires by the router's full model. Its hold
+# slacks then already hold what neighbours take, so 0.08 ns in hand
+# serves where the flow keeps 0.10 without them.
+set repair_coupling 2
+set coupled_hold_margin 0.08
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
