@@ -158,7 +158,7 @@ $$($(1)_dir)/9_route_global.def: $$($(1)_dir)/9_route_global.sig
 	exit $$$$status
 	@cat $$($(1)_dir)/9_route_global_timing.rpt
 
-$$(eval $$(call signature,$$($(1)_dir)/10_route_detail.sig,$$($(1)_dir)/9_route_global.def $$($(1)_sdc) $$($(1)_corner_views) flow/route_detail.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$(eval $$(call signature,$$($(1)_dir)/10_route_detail.sig,$$($(1)_dir)/9_route_global.def $$($(1)_sdc) $$(wildcard constraints/$(1).*.sdc) $$($(1)_corner_views) flow/route_detail.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
 $$($(1)_dir)/10_route_detail.def: $$($(1)_dir)/10_route_detail.sig
 	@$(STEP) $(1) 10_route_detail $$(call pnr_run,route_detail,flow/route_detail.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
 	@cat $$($(1)_dir)/10_route_detail_timing.rpt

@@ -5,7 +5,9 @@ source flow/stages.tcl
 
 read_db $build/9_route_global.odb
 read_corner_libs
+set_mode func
 read_tree_constraints
+read_repair_modes
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -22,6 +24,7 @@ foreach corner $repair_corners {
 puts "route detail: setup on the global routes is within reach"
 
 # Route
+# The repair after routing works on every mode's scenes.
 set drc_report $build/10_route_detail_drc.rpt
 detailed_route -output_drc $drc_report
 tool_hook after_route

@@ -14,6 +14,33 @@ proc read_corner_libs {} {
     }
 }
 
+# Time the other modes beside the functional one
+# The functional constraints stand in the mode func, which must be named
+# before they are read. Each mode in the level's repair_modes then gets a
+# scene at every repair corner, named CORNER_MODE, and its own
+# constraints from the file beside the functional ones, so that repair
+# sees hold between clocks that only that mode relates: in shift mode
+# scan_clk drives pclk's registers and the search clocks' alike. Commands
+# that name no scene keep timing the functional mode's first one.
+proc read_repair_modes {} {
+    foreach mode $::repair_modes {
+        set_mode $mode
+        foreach corner $::repair_corners {
+            set libs [list $::cell_lib($corner) $::sram_lib($corner)]
+            foreach {block_corner lib} $::block_libs {
+                if {$block_corner eq $corner} {
+                    lappend libs $lib
+                }
+            }
+            define_scene ${corner}_$mode -mode $mode -liberty $libs
+        }
+        read_sdc [file join [file dirname $::env(SDC)] $::env(LEVEL).$mode.sdc]
+        source $::rc_script
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
 # Read the constraints again once the tree is built
 # The port budgets then count from the mean clock arrival at the
 # registers, which the constraints find only with ::clock_tree_built set.

@@ -135,6 +135,14 @@ set antenna_outputs {}
 set repair_coupling 2
 set coupled_hold_margin 0.08
 
+# Modes that the repair after routing times beside func
+# In shift mode pclk's registers and the search clocks' share scan_clk,
+# so the APB request, acknowledge and words gain hold checks into their
+# synchronizers that the functional mode, where the two sides are
+# unrelated, does not have (run 12 missed one by 20 ps). The repair after
+# routing therefore times the shift mode too.
+set repair_modes {scan_shift}
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.

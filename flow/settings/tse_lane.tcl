@@ -121,6 +121,11 @@ set antenna_outputs {fill_out_*}
 set repair_coupling 2
 set coupled_hold_margin 0.08
 
+# Modes that the repair after routing times beside func
+# In shift mode clk_srch and clk_fill are one clock, and the repair after
+# routing keeps the same hold margin on those paths as on the others.
+set repair_modes {scan_shift}
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.
