@@ -34,8 +34,11 @@ lint_run = $(SYNTH_TOOL) lint --top $(1) $(addprefix -I ,$(3)) $(kit_models) $(2
 # counts switching neighbours, and at the top the lanes' timing views can't
 # show that each lane's clk_srch and clk_fill pins switch as one, or that
 # its rst_n ties gates within it (STA-3792, STA-3793); every neighbour of a
-# lane pin is then taken as switching at any time.
-pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006,STA-3792,STA-3793
+# lane pin is then taken as switching at any time. Where the repair after
+# routing times the shift mode beside func, a command that names no scene
+# takes the functional mode's first one, the slow corner (STA-1556); the
+# stage reports name their scenes, and repair works on all of them.
+pnr_allow = STA-9760:scan_clk,DRT-9890,LPN-0006,STA-3792,STA-3793,STA-1556
 pnr_run = env STAGE=$(1) STAGE_SCRIPT=$(2) LEVEL=$(3) BUILD_DIR=$(4) SDC=$(5) \
     $(PNR_TOOL) --no-guess --allow $(pnr_allow) -threads $(THREADS) -no_splash -exit tools/stage.tcl
 
