@@ -122,9 +122,11 @@ set repair_coupling 2
 set coupled_hold_margin 0.08
 
 # Modes that the repair after routing times beside func
-# In shift mode clk_srch and clk_fill are one clock, and the repair after
-# routing keeps the same hold margin on those paths as on the others.
-set repair_modes {scan_shift}
+# None here. The lane's shift paths are the ones that func mode already
+# times, and its crosstalk estimate met shift-mode hold without them
+# (run 12). With the shift scenes added, the repair spent its rounds on
+# hold and left setup at -1.23 ns at the slow corner (run 13).
+set repair_modes {}
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
