@@ -16,7 +16,7 @@ PORT = "apb_pslverr"
 
 
 def cut_reset(text, port):
-    """Ties high the reset of the flop behind an output, through buffers and inverters."""
+    """Ties high the reset of the flop behind an output, through buffers, inverters and delay cells."""
     drivers = {}
     for match in CELL.finditer(text):
         pins = {}
@@ -34,7 +34,7 @@ def cut_reset(text, port):
         if "RESET_B" in pins:
             span = pins["RESET_B"]
             return text[:span[1]] + "1'b1" + text[span[2]:], f"{name} ({cell}) reset tied high"
-        if not re.match(r"sg13g2_(buf|inv)_", cell):
+        if not re.match(r"sg13g2_(buf|inv|dlygate\w+)_", cell):
             return None, f"{net} comes from {name} ({cell}), not a flop"
         net = pins["A"][0]
     return None, f"no flop found behind {port}"
