@@ -125,3 +125,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, lane deck clean
      - lane 56.4%
+   * - 13
+     - both, repair with neighbours counted, the top's also in shift mode; ``--record``
+     - GDS, SIGNOFF PASS at both levels
+     - +0.542 lane, +0.848 top, +0.732 flat
+     - 0
+     - +0.106 lane, +0.089 top, +0.111 flat
+     - none
+     - 0, deck clean
+     - lane 56.4%, top 23.5%
