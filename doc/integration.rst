@@ -198,12 +198,12 @@ the technology LEF's DC limits, taking each wire at its layer's minimum width an
 as one cut. The highest share is 56% of that bound on a Metal1 rail of the top, which is
 0.44 um wide, so the rail carries about a fifth of its limit (run 10).
 
-Two items are not met, and you must plan for both:
+Crosstalk is not part of the sign-off. The router's estimate of it, which counts the
+coupling to a neighbour switching in the same window twice for late edges, passes in both
+modes at both corners at both levels (``make crosstalk``, run 13).
 
-* Crosstalk is not part of the sign-off, and the router's repair against it was turned
-  off. The router's estimate of it misses timing: setup by up to 1.607 ns in the lane's
-  decoder at the slow corner, and hold by up to 0.241 ns on the lanes' SRAM inputs (run
-  11). Until that is closed, treat the block as signed off without crosstalk.
+One item is not met, and you must plan for it:
+
 * The GDS holds no metal or active fill. The kit's density deck on it finds every layer
   but GatPoly under its minimum density and none over its maximum (Metal2 is lowest, at
   15.5% against 35%; run 10), so the chip's fill step must cover the block's area, or the
