@@ -23,7 +23,8 @@ proc tool_options {command} {
 # and which crowds the top's routing, so that cure is turned off. After
 # detailed routing its own repair extracts, repairs and routes again, with
 # its timing counting switching neighbours by the level's repair_coupling
-# and the hold margin for that. For the crosstalk estimate its timing
+# and the hold margin for that, and keeps the level's fill_share of the
+# period in hand for the metal fill that follows. For the crosstalk estimate its timing
 # counts them by the factor in COUPLING (1 leaves them out, 2 is its full
 # model).
 proc tool_hook {point} {
@@ -32,7 +33,7 @@ proc tool_hook {point} {
         coupled_timing {set_signoff_aim -plain -coupling $::env(COUPLING)}
         after_route   {
             set_signoff_aim -plain -coupling $::repair_coupling
-            repair_routed_timing -hold_margin $::coupled_hold_margin \
+            repair_routed_timing -hold_margin $::coupled_hold_margin -fill_share $::fill_share \
                 -extract_args [list -ext_model_file $::rcx_rules] \
                 -design_args [list -cap_margin $::design_margin -slew_margin $::design_margin]
         }
