@@ -12,10 +12,10 @@ set antennas [check_antennas -report_file $build/11_finish_antennas.rpt]
 puts "finish: $antennas antenna violations"
 
 # Write the final layout and netlist
-# Fill cells hold no logic, so the netlist leaves them out.
+# Fill and decap cells hold no logic, so the netlist leaves them out.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells $filler_cells $build/final.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells] $build/final.v
 puts "finish: wrote $build/final.def and $build/final.v"
 
 # List the views that the layout stream reads

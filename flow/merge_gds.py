@@ -50,6 +50,17 @@ if missing or empty:
     sys.exit(1)
 print(f"merge: {len(top.called_cells())} cells, each with its layout")
 
+# Move the fill into the top cell
+# The DEF reader puts the fill shapes in a cell of their own.
+fill_cells = [layout.cell(index) for index in top.called_cells()
+              if layout.cell(index).name.endswith("_DEF_FILL")]
+for fill_cell in fill_cells:
+    fill_instances = [inst for inst in top.each_inst() if inst.cell_index == fill_cell.cell_index()]
+    for inst in fill_instances:
+        inst.flatten()
+    fill_cell.prune_cell()
+print(f"merge: moved the fill of {len(fill_cells)} cells into the top cell")
+
 # Write
 top.name = design
 layout.write(gds_out)

@@ -23,6 +23,26 @@ foreach corner $repair_corners {
 }
 puts "route detail: setup on the global routes is within reach"
 
+# Place decap cells
+set block [ord::get_db_block]
+# Gaps narrower than a decap cell get the narrowest fill cells, because
+# placement must close every gap.
+filler_placement [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+set decaps 0
+set removed 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    incr decaps
+    if {$decaps % $decap_gap_every == 0} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+global_connect
+puts "route detail: placed [expr {$decaps - $removed}] decap cells"
+
 # Route
 # The repair after routing works on every mode's scenes.
 set drc_report $build/10_route_detail_drc.rpt
@@ -48,6 +68,26 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 puts "route detail: rows filled"
+
+# Fill the metal layers
+# Fill beside a wire adds load that the router's model of switching
+# neighbours reads as delay, and fill everywhere cost the lane's decoder
+# loop 0.39 ns. The wires of every path within fill_guard of setup
+# therefore keep fill fill_spare away, on their own layer and on the
+# layers above and below, while the fill is placed.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/10_route_detail.spef
+read_spef $build/10_route_detail.spef
+set fill_obstructions [spare_critical_wires $fill_guard $fill_spare]
+write_fill_rules $build/fill_rules.json
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+density_fill -rules $build/fill_rules.json \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach obstruction $fill_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "route detail: [llength [$block getFills]] fill shapes"
 
 # Check the wires
 # The checker writes one entry for each violation it finds.

@@ -138,3 +138,78 @@ proc write_layout_list {file} {
     puts $list "empty $::empty_cells"
     close $list
 }
+
+# Write the metal fill rules of the level's fill layers
+proc write_fill_rules {file} {
+    set entries {}
+    foreach layer $::fill_layers {
+        if {[string match TopMetal* $layer]} {
+            set sizes $::top_metal_fill_sizes
+            set space $::top_metal_fill_space
+            set keep $::top_metal_fill_keep
+        } else {
+            set sizes $::metal_fill_sizes
+            set space $::metal_fill_space
+            set keep $::metal_fill_space
+        }
+        set outline [expr {$keep + $::fill_edge_space}]
+        set size_list [join $sizes ", "]
+        lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": %s, "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+            $layer $::fill_layer_numbers($layer) $layer $outline $size_list $size_list $space $keep]
+    }
+    set channel [open $file w]
+    puts $channel "{\"layers\": {[join $entries {, }]}}"
+    close $channel
+}
+
+# Keep fill away from the wires of paths near their setup limit
+# Returns the fill obstructions, which the caller removes after the fill.
+proc spare_critical_wires {guard spare} {
+    set block [ord::get_db_block]
+    set spare_dbu [expr {round($spare * [$block getDbUnitsPerMicron])}]
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 4 -slack_max $guard]
+    set net_names [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+                dict set net_names [get_full_name $net] 1
+            }
+        }
+    }
+
+    set layers {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            lappend layers $layer
+        }
+    }
+
+    set obstructions {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach name [dict keys $net_names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set level [lsearch $layers [$shape getTechLayer]]
+            foreach neighbour [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+                if {$neighbour < 0 || $neighbour >= [llength $layers]} {
+                    continue
+                }
+                set obstruction [odb::dbObstruction_create $block [lindex $layers $neighbour] \
+                    [expr {[$shape xMin] - $spare_dbu}] [expr {[$shape yMin] - $spare_dbu}] \
+                    [expr {[$shape xMax] + $spare_dbu}] [expr {[$shape yMax] + $spare_dbu}]]
+                $obstruction setFillObstruction
+                lappend obstructions $obstruction
+            }
+        }
+    }
+    puts "fill: [llength $paths] paths within $guard ns of setup, [dict size $net_names] nets spared"
+    return $obstructions
+}

@@ -66,3 +66,9 @@ reason = "held in clk_srch registers while the acknowledge is high, and read onl
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are ignored; an access starts on apb_psel and ends with apb_pready, so apb_penable carries nothing the slave needs"
+
+# Density
+# The lanes' fill lies in their own layouts, and the top owns TopMetal2
+# over them, so the kit's density rules are judged on the top's layout.
+[decks]
+density = true

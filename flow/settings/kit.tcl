@@ -86,10 +86,47 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 20
 
-# Fill
-# Decap cells break the Metal1 rule M1.b, so the rows get fill cells
-# alone.
+# Decap cells
+# Placed after routing, decap cells break the Metal1 rule M1.b beside
+# the router's pin access, so they go in before detailed routing. Each
+# one has more Activ and Metal1 than a fill cell of its width, which the
+# density minimums need. One decap in every decap_gap_every is taken
+# out again, to leave gaps for the buffers of the repair after routing.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_gap_every 4
+
+# Fill cells
+# Gaps that remain after the repair get fill cells.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill
+# Fill shapes follow the layout rules for metal fill (width 1 to 5 um,
+# 0.42 um from each other and from drawn metal) and for top metal fill
+# (5 to 10 um, 3 um from each other and from drawn top metal). Each size
+# is tried from the largest down, so narrow gaps get the small ones.
+set metal_fill_sizes     {5.0 4.0 3.0 2.0 1.5 1.0}
+set metal_fill_space     0.42
+set top_metal_fill_sizes {10.0 5.0}
+set top_metal_fill_space 3.0
+set top_metal_fill_keep  3.0
+
+# Wires of paths within fill_guard ns of setup keep fill fill_spare um
+# away, on their own layer and the layers next to it. The fill beyond
+# still cost the lane's worst path 6 to 9 ps, so the repair after
+# routing keeps fill_share of the period (17 ps) in hand for it. A
+# larger share also adds load near the target, and the lane's repair
+# then ended at -0.513 ns.
+set fill_guard 1.0
+set fill_spare 3.0
+set fill_share 0.002
+
+# Fill stays this far beyond its spacing from the die edge, so that a
+# wire of the level above may run along a block's edge at its own
+# minimum spacing.
+set fill_edge_space 0.5
+array set fill_layer_numbers {
+    Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67 TopMetal1 126 TopMetal2 134
+}
 
 # Layout stream
 # The SRAM's layout holds placeholder cells that are empty on purpose.

@@ -143,6 +143,11 @@ set coupled_hold_margin 0.08
 # routing therefore times the shift mode too.
 set repair_modes {scan_shift}
 
+# Metal fill
+# Metal1 fill could not see the cells' inner metal, so decap cells raise
+# Metal1 instead.
+set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.

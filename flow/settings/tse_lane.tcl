@@ -128,6 +128,11 @@ set coupled_hold_margin 0.08
 # hold and left setup at -1.23 ns at the slow corner (run 13).
 set repair_modes {}
 
+# Metal fill
+# The top owns TopMetal2 over the lanes. Metal1 fill could not see the
+# cells' inner metal, so decap cells raise Metal1 instead.
+set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.
