@@ -202,7 +202,14 @@ doc/images/$(1)_congestion.png: $$($(1)_dir)/9_route_global.def flow/congestion_
 	    MAP_VIEWS=$$($(1)_dir)/9_route_global_layouts.txt MAP_PNG=$$@ MAP_WIDTH=900 \
 	    klayout -zz -r flow/congestion_map.py
 
-.PHONY: $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-congestion
+# Picture of the routed level for the documents
+$$(eval $$(call signature,$$($(1)_dir)/routed_image.sig,$$($(1)_dir)/final.def flow/image.tcl $$($(1)_settings) flow/settings/kit.tcl))
+doc/images/$(1)_routed.png: $$($(1)_dir)/routed_image.sig
+	@mkdir -p $$(@D)
+	@$(STEP) $(1) routed_image env QT_QPA_PLATFORM=offscreen LEVEL=$(1) IMAGE_DEF=$$($(1)_dir)/final.def IMAGE_PNG=$$@ openroad -exit -no_splash flow/image.tcl
+
+.PHONY: $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-congestion $(1)-routed-image
+$(1)-routed-image: doc/images/$(1)_routed.png
 $(1)-cts: $$($(1)_dir)/8_cts.def
 $(1)-route: $$($(1)_dir)/10_route_detail.def
 $(1)-finish: $$($(1)_dir)/final.def $$($(1)_dir)/final.gds
