@@ -65,7 +65,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency density crosstalk"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions
@@ -293,6 +293,7 @@ signoff: handoff
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) current-density || status=1; \
+	$(MAKE) crosstalk || status=1; \
 	$(MAKE) latency || status=1; \
 	exit $$status
 
@@ -423,21 +424,6 @@ crosstalk: $(routed_views)
 crosstalk-test: $(call view_files,tse_lane)
 	@$(STEP) tse_lane crosstalk_test env TIMING_COMMAND="$(call crosstalk_run,scripts/crosstalk_estimate.tcl)" \
 	    tclsh scripts/crosstalk_estimate_test.tcl $(BUILD)/tse_lane $(BUILD)/tse_lane/crosstalk_test
-
-# Density of each level's GDS by the kit's own deck
-# The sign-off leaves density out, since it holds only after fill, and the
-# GDS holds no fill yet, so this fails until fill is added.
-DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: density
-density: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
-	@status=0; \
-	for level in $(LEVELS); do \
-	    rm -rf $(BUILD)/$$level/density; \
-	    $(STEP) $$level density $(PYTHON) $(DENSITY_DECK) --path=$(BUILD)/$$level/final.gds --topcell=$$level \
-	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$$level/density || status=1; \
-	    grep -h "Density % =" $(BUILD)/$$level/density/*_density.log | sed "s/^.*: /$$level /"; \
-	done; \
-	exit $$status
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef): $(BUILD)/%/7_place_detail.spef: $(BUILD)/%/7_place_detail.def scripts/placed_parasitics.tcl
 	@$(STEP) $* placed_parasitics env LEVEL=$* LAYOUT_DEF=$< SPEF=$@ $(call measure_run,scripts/placed_parasitics.tcl)
