@@ -110,14 +110,9 @@ set top_metal_fill_sizes {10.0 5.0}
 set top_metal_fill_space 3.0
 set top_metal_fill_keep  3.0
 
-# Wires of paths within fill_guard ns of setup keep fill fill_spare um
-# away, on their own layer and the layers next to it. The fill beyond
-# still cost the lane's worst path 6 to 9 ps, so the repair after
-# routing keeps fill_share of the period (17 ps) in hand for it. A
-# larger share also adds load near the target, and the lane's repair
-# then ended at -0.513 ns.
-set fill_guard 1.0
-set fill_spare 3.0
+# The repair after routing keeps fill_share of the period (17 ps) in
+# hand for the fill. A larger share also adds load near the target, and
+# the lane's repair then ended at -0.513 ns.
 set fill_share 0.002
 
 # Fill stays this far beyond its spacing from the die edge, so that a

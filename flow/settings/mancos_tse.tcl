@@ -148,6 +148,13 @@ set repair_modes {scan_shift}
 # Metal1 instead.
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
+# Wires of paths within fill_guard ns of setup keep fill fill_spare um
+# away, on their own layer and the layers next to it. The top spares
+# less than the lane, because with the lane's figures Metal3 stayed
+# under its minimum density (34.3%), and the top's paths lose less.
+set fill_guard 0.6
+set fill_spare 1.5
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.

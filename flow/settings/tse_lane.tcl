@@ -133,6 +133,11 @@ set repair_modes {}
 # cells' inner metal, so decap cells raise Metal1 instead.
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
+# Wires of paths within fill_guard ns of setup keep fill fill_spare um
+# away, on their own layer and the layers next to it.
+set fill_guard 1.0
+set fill_spare 3.0
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.
