@@ -149,9 +149,8 @@ set repair_modes {scan_shift}
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
-# away, on their own layer and the layers next to it. The top spares
-# less than the lane, because with the lane's figures Metal3 stayed
-# under its minimum density (34.3%), and the top's paths lose less.
+# away, on their own layer and the layers next to it. The top's paths
+# lose less to fill than the lane's, so fewer of them are spared.
 set fill_guard 0.6
 set fill_spare 1.5
 

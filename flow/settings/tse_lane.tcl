@@ -134,9 +134,10 @@ set repair_modes {}
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
-# away, on their own layer and the layers next to it.
+# away, on their own layer and the layers next to it. At 3 um the top's
+# Metal3 stayed under its minimum density (34.7%).
 set fill_guard 1.0
-set fill_spare 3.0
+set fill_spare 1.5
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
