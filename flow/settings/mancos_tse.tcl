@@ -143,6 +143,17 @@ set coupled_hold_margin 0.08
 # routing therefore times the shift mode too.
 set repair_modes {scan_shift}
 
+# Metal fill
+# Metal1 fill could not see the cells' inner metal, so decap cells raise
+# Metal1 instead.
+set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# Wires of paths within fill_guard ns of setup keep fill fill_spare um
+# away, on their own layer and the layers next to it. The top's paths
+# lose less to fill than the lane's, so fewer of them are spared.
+set fill_guard 0.6
+set fill_spare 1.5
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.

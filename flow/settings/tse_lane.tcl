@@ -128,6 +128,17 @@ set coupled_hold_margin 0.08
 # hold and left setup at -1.23 ns at the slow corner (run 13).
 set repair_modes {}
 
+# Metal fill
+# The top owns TopMetal2 over the lanes. Metal1 fill could not see the
+# cells' inner metal, so decap cells raise Metal1 instead.
+set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# Wires of paths within fill_guard ns of setup keep fill fill_spare um
+# away, on their own layer and the layers next to it. At 3 um the top's
+# Metal3 stayed under its minimum density (34.7%).
+set fill_guard 1.0
+set fill_spare 1.5
+
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
 # their capacity is cut further than the upper layers'.
