@@ -4,7 +4,7 @@ Mancos-TSE integration notes
 Mancos-TSE is delivered as one hardened block, ``mancos_tse``, which holds four copies of
 the hardened lane ``tse_lane``. You place it as a black box from its abstract and time it
 from its Liberty views. The ports and registers are specified in ``doc/interface.rst`` and
-the design in ``doc/plan.rst``. Figures here come from run 9 in ``runs/`` unless a row names
+the design in ``doc/plan.rst``. Figures here come from run 14 in ``runs/`` unless a row names
 another run.
 
 Hand-off files
@@ -21,7 +21,8 @@ merged DRC run.
    * - File
      - Contents
    * - ``LEVEL.gds``
-     - Layout, with the lanes and SRAMs merged in at the top
+     - Layout, with the lanes and SRAMs merged in at the top, decap cells in the rows and
+       metal fill (datatype 22) in each level's own top cell
    * - ``LEVEL.lef``
      - Abstract: outline, pins and supply pins, and every layer that the level uses
        blocked over the whole outline
@@ -84,13 +85,13 @@ measured flat:
      - clk_fill (ns)
      - clk_seq (ns)
    * - slow
-     - 2.777
-     - 2.744
-     - 2.727
+     - 3.036
+     - 3.007
+     - 2.900
    * - fast
-     - 1.222
-     - 1.189
-     - 1.190
+     - 1.365
+     - 1.296
+     - 1.238
 
 The specification allows 5.1 ns. Balance the trace DRAM controller and the host DMA block,
 which share the clk_srch root, to these figures, because both ports are timed from the
@@ -176,10 +177,10 @@ ports are timed on pclk in functional mode.
 Power
 -----
 
-The testbench's sustained workload draws 161.4 mW at the typical corner, the four lanes
-included. With both supplies fed at every TopMetal2 strap, the static drop is 0.289% of
-the supply in the top and 0.067% in each lane. The specification allows 3% per rail in
-all, so the chip's grid up to the block's straps may take the remaining 2.64%. The block's
+The testbench's sustained workload draws 163.3 mW at the typical corner, the four lanes
+included. With both supplies fed at every TopMetal2 strap, the static drop is 0.303% of
+the supply in the top and 0.066% in each lane. The specification allows 3% per rail in
+all, so the chip's grid up to the block's straps may take the remaining 2.63%. The block's
 figures take each strap as held at the supply over its whole length. A strap fed only at
 its ends adds a drop of its own, which the chip's analysis must include.
 
@@ -195,18 +196,19 @@ checks, and passed.
 
 The supply grids' current on the workload, from the sign-off's drop analysis, stays within
 the technology LEF's DC limits, taking each wire at its layer's minimum width and each via
-as one cut. The highest share is 56% of that bound on a Metal1 rail of the top, which is
-0.44 um wide, so the rail carries about a fifth of its limit (run 10).
+as one cut. The highest share is 48% of that bound, on the vias between Metal4 and Metal5
+of the top's grid near the fill port.
+
+The block carries its own fill. Decap cells take up to three quarters of the free row
+space, and fill shapes cover Metal2 to TopMetal2 wherever they keep their spacing, except
+beside the wires of the paths nearest their setup limit. The top's sign-off runs the kit's
+density rules on the whole layout, and every layer meets its global and window limits
+(run 14). The chip's own fill step must therefore leave the block's area alone.
 
 Crosstalk is not part of the sign-off. The router's estimate of it, which counts the
 coupling to a neighbour switching in the same window twice for late edges, passes in both
-modes at both corners at both levels (``make crosstalk``, run 13).
-
-One item is not met, and you must plan for it:
-
-* The GDS holds no metal or active fill. The kit's density deck on it finds every layer
-  but GatPoly under its minimum density and none over its maximum (Metal2 is lowest, at
-  15.5% against 35%; run 10), so the chip's fill step must cover the block's area, or the
-  block must get fill of its own before tape-out.
+modes at both corners at both levels after fill (``make crosstalk``, run 14). The lanes'
+timing views can't tell which lane pins switch together, so at the top every neighbour of
+a lane pin counts as switching.
 
 The other open items are in the README.

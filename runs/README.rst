@@ -134,3 +134,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, deck clean
      - lane 56.4%, top 23.5%
+   * - 14
+     - both, decap cells and metal fill, density rules at the top; ``--record``
+     - GDS, SIGNOFF PASS at both levels with density
+     - +0.712 lane, +0.790 top, +0.734 flat
+     - 0
+     - +0.109 lane, +0.111 top, +0.096 flat
+     - none
+     - 0, decks and density clean
+     - lane 56.5%, top 23.0%
