@@ -90,3 +90,8 @@ against = "mean"
 [[goal]]
 figure = "bench_scan_bytes_per_kcycle"
 min = 32000
+
+# Outline at RTL freeze: 4,845.12 x 1,939.14 um, four lanes in a row at 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 9395400

@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1,159.68 x 1,617.84 um, from the routed cell area at 56% and 1:1.4
+[[goal]]
+figure = "die_area_um2"
+max = 1876200
