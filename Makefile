@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/units.mk
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -325,7 +326,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test
 
 .PHONY: clean
 clean:
@@ -384,6 +385,47 @@ utilization: $(BUILD)/tse_lane/final.def $(BUILD)/mancos_tse/final.def
 	done; \
 	grep -h "^PASS\|^FAIL\|^note" $(foreach level,$(LEVELS),$(BUILD)/$(level)/utilization.log); \
 	exit $$status
+
+# Cells by unit at synthesis and by kind after layout
+# Each level is synthesized again with its units kept as modules, and the
+# routed layouts of SIZE_BUILD are counted against its synthesized
+# netlists. The clock root stays flat, because the constraints name its
+# gates' pins by their flat path; its cells are counted by name.
+SIZE_BUILD ?= $(BUILD)
+SIZE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+tse_lane_units   := tse_fill_writer tse_sram_bank tse_reader tse_decoder tse_predicate tse_match_fifo
+mancos_tse_units := tse_fill_port tse_apb_regs tse_cfg_bus tse_merge tse_seq tse_result_fifo
+tse_lane_size_lef   := $(SIZE_LEF)
+mancos_tse_size_lef := $(SIZE_LEF) $(SIZE_BUILD)/tse_lane/views/tse_lane.lef
+tse_lane_glue   :=
+mancos_tse_glue := u_clkrst=tse_clkrst
+tse_lane_size_boxes       :=
+tse_lane_size_box_views   :=
+mancos_tse_size_boxes     := tse_lane
+mancos_tse_size_box_views := $(SIZE_BUILD)/tse_lane/views/tse_lane.lef $(SIZE_BUILD)/tse_lane/views/tse_lane_slow.lib
+
+.PHONY: sizes sizes-test
+sizes: $(foreach level,$(LEVELS),$(SIZE_BUILD)/$(level)/final.def) $(mancos_tse_size_box_views)
+	@for level in $(LEVELS); do echo "sizes: $$level from the routed layout in $(SIZE_BUILD)/$$level"; done
+	@$(STEP) tse_lane units_synth $(call units_synth_run,tse_lane,$(BUILD)/tse_lane/units,$(tse_lane_sdc),$(tse_lane_rtl),$(tse_lane_inc),$(tse_lane_size_boxes),$(tse_lane_size_box_views),$(tse_lane_keep),$(tse_lane_units))
+	@$(STEP) mancos_tse units_synth $(call units_synth_run,mancos_tse,$(BUILD)/mancos_tse/units,$(mancos_tse_sdc),$(mancos_tse_rtl),$(mancos_tse_inc),$(mancos_tse_size_boxes),$(mancos_tse_size_box_views),$(mancos_tse_keep),$(mancos_tse_units))
+	@for level in $(LEVELS); do \
+	    lef="$(tse_lane_size_lef)"; glue="$(tse_lane_glue)"; \
+	    if [ $$level = mancos_tse ]; then lef="$(mancos_tse_size_lef)"; glue="$(mancos_tse_glue)"; fi; \
+	    $(STEP) $$level units_count $(PYTHON) scripts/cell_counts.py units --lef $$lef \
+	        --netlist $(BUILD)/$$level/units/synth.v --flat $(SIZE_BUILD)/$$level/1_synth.v \
+	        --level $$level --glue $$glue --report $(BUILD)/$$level/units.rpt; \
+	    $(STEP) $$level layout_count $(PYTHON) scripts/cell_counts.py layout --lef $$lef \
+	        --synth $(SIZE_BUILD)/$$level/1_synth.v --def $(SIZE_BUILD)/$$level/final.def \
+	        --report $(BUILD)/$$level/layout_cells.rpt; \
+	    echo "sizes: $$level units at synthesis"; cat $(BUILD)/$$level/units.rpt; \
+	    echo "sizes: $$level cells after layout"; cat $(BUILD)/$$level/layout_cells.rpt; \
+	done
+
+sizes-test:
+	@$(STEP) tse_lane cell_counts_test $(PYTHON) scripts/cell_counts_test.py $(BUILD)/tse_lane/cell_counts_test $(SIZE_LEF)
+	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/tse_lane/cell_counts_test.log
 
 # Current density of the supply grids, from the drop analysis of each
 # level's whole sign-off run
