@@ -66,7 +66,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions

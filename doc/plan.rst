@@ -552,6 +552,323 @@ FIFO depths
      - 16
      - covers the host DMA block's pauses at quarter rate
 
+Size
+----
+
+The requirements estimate about 79,000 placed cells for the engine, about 16,000 for each
+lane and 15,000 for the top, with PREDICATES planned at 8, and the first floorplan
+estimate gave the lane about 0.50 mm2 of cells. No figure was given for a unit, so each
+unit below is compared with its level. With PREDICATES at 6, the bottom of its range, the
+engine measures about 126,000 cells at synthesis and 177,000 placed, 2.2 times the
+estimate, and these figures are the planned size from now on. Counts are of standard
+cells. The 16 SRAMs and the fill and decap cells are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 16 16 16
+
+   * - Level
+     - Copies
+     - Cells at synthesis
+     - Cells placed
+     - Estimate
+     - Placed over estimate
+   * - ``tse_lane``
+     - 4
+     - 28,592
+     - 39,157
+     - 16,000
+     - 2.45
+   * - ``mancos_tse`` without lanes
+     - 1
+     - 11,414
+     - 20,719
+     - 15,000
+     - 1.38
+   * - Engine
+     -
+     - 125,782
+     - 177,347
+     - 79,000
+     - 2.24
+
+The synthesis counts are those of run 14's netlists, which ``make LEVEL-synth`` writes
+again, byte for byte, from the current RTL. The placed counts are from run 14's routed
+layouts. ``make sizes SIZE_BUILD=FOLDER`` counts every figure of the tables below from the
+build in FOLDER, except the decoder's register bits, which are read from the RTL.
+
+Units at synthesis
+~~~~~~~~~~~~~~~~~~
+
+The synthesized netlists are flat, and only registers keep their unit's name, so you
+count units in a second synthesis of each level (``make sizes``). It runs the same script
+on the same inputs with the unit modules kept apart. No logic then crosses a unit's ports,
+which costs the lane 1,391 cells (4.9%) and the top 348 (3.0%), mostly inverters and
+buffers at the ports, with the same registers. The bank wrappers' row, for one, holds 512
+inverters in pairs on the read data that leaves the module. The clock root stays flat, because the
+constraints name its gates' pins by their flat path, so its row holds only its registers,
+clock gates and muxes. Cell area is the sum of the cells' LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 18 14
+
+   * - Lane unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - Share
+   * - Decoder
+     - 12,871
+     - 1,582
+     - 178,473
+     - 42.9%
+   * - Match FIFO
+     - 5,252
+     - 1,108
+     - 89,599
+     - 17.5%
+   * - Predicates (6, about 790 cells each)
+     - 4,726
+     - 870
+     - 81,258
+     - 15.8%
+   * - Fill writer
+     - 3,835
+     - 2,229
+     - 125,415
+     - 12.8%
+   * - Reader
+     - 2,239
+     - 583
+     - 42,932
+     - 7.5%
+   * - Bank wrappers (the four SRAMs left out)
+     - 601
+     - 0
+     - 3,540
+     - 2.0%
+   * - Lane's own registers and port buffers
+     - 459
+     - 50
+     - 5,048
+     - 1.5%
+   * - Sum with the units kept
+     - 29,983
+     - 6,422
+     - 526,265
+     -
+   * - Flat netlist (run 14)
+     - 28,592
+     - 6,422
+     - 517,144
+     -
+   * - Estimate
+     - 16,000
+     -
+     - 500,000
+     -
+   * - Flat netlist over the estimate
+     - 1.79
+     -
+     - 1.03
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 18 14
+
+   * - Top unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - Share
+   * - Result FIFO
+     - 4,317
+     - 2,061
+     - 124,085
+     - 36.7%
+   * - Sequence unit
+     - 2,851
+     - 509
+     - 47,445
+     - 24.2%
+   * - Merge
+     - 2,282
+     - 643
+     - 47,260
+     - 19.4%
+   * - Configuration bus and top registers
+     - 1,218
+     - 278
+     - 21,726
+     - 10.4%
+   * - Fill port
+     - 604
+     - 536
+     - 26,873
+     - 5.1%
+   * - APB registers
+     - 316
+     - 86
+     - 6,185
+     - 2.7%
+   * - Clock root (registers, gates and muxes)
+     - 15
+     - 10
+     - 622
+     - 0.1%
+   * - Top's own logic and port buffers, the clock root's gates included
+     - 159
+     - 0
+     - 1,203
+     - 1.4%
+   * - Sum with the units kept
+     - 11,762
+     - 4,123
+     - 275,399
+     -
+   * - Flat netlist (run 14)
+     - 11,414
+     - 4,123
+     - 272,775
+     -
+   * - Estimate
+     - 15,000
+     -
+     -
+     -
+   * - Flat netlist over the estimate
+     - 0.76
+     -
+     -
+     -
+
+Cells that layout adds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_counts.py`` sorts every cell of a routed DEF. A cell that keeps its name
+from the synthesized netlist is counted as such, and the others by the names that the flow
+gives them (``rebuffer``, ``fanout``, ``max_cap``, ``load_slew`` and ``split`` for repair
+buffers, ``hold`` for hold repair, ``clkbuf`` and ``*_align_*`` for the clock trees,
+``input``, ``output`` and ``*_buffer`` for port buffers, ``ANTENNA`` and
+``block_antenna`` for antenna cells, ``remap`` for gates that timing repair rebuilds) and
+by their cell. A delay cell counts as hold repair under any name. A repair buffer belongs
+to the scan-enable tree when the buffers ahead of it lead to the ``scan_en`` port, and
+sits behind a tie cell when they lead to one. A cell of no known kind stops the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells, run 14
+     - ``tse_lane``
+     - ``mancos_tse``
+   * - Synthesized netlist
+     - 28,592
+     - 11,414
+   * - Synthesis cells that layout removed, mostly buffers and inverters
+     - -2,888
+     - -702
+   * - Fanout, load and slew buffers
+     - 5,166
+     - 2,686
+   * - Scan-enable tree
+     - 1,113
+     - 673
+   * - Buffers behind tie cells
+     - 781
+     - 605
+   * - Hold repair, delay cells
+     - 1,011
+     - 1,544
+   * - Hold repair, buffers
+     - 1,773
+     - 2,370
+   * - Clock buffers
+     - 1,184
+     - 728
+   * - Port buffers
+     - 643
+     - 181
+   * - Tie cells
+     - 828
+     - 0
+   * - Antenna cells
+     - 666
+     - 1,220
+   * - Gates rebuilt by timing repair
+     - 288
+     - 0
+   * - Placed cells
+     - 39,157
+     - 20,719
+   * - Fill cells (not counted)
+     - 43,070
+     - 77,200
+   * - Decap cells (not counted)
+     - 29,586
+     - 73,722
+
+Layout adds 37% to the lane and 82% to the top. The kit's flops all have a reset pin, so
+every register without a reset has its RESET_B tied high through a tie cell, and the
+buffers behind it carry that net to thousands of flops. Every flop takes ``scan_en`` once
+it is swapped for its scan twin, so the enable needs a tree of its own. Hold repair keeps
+0.10 ns in hand at the slow and fast corners together, mostly on short paths into
+registers. The lane's fill ports carry hold budgets, and at the top most port buffers on
+the fill data inputs became delay cells. The top's antenna cells sit at the lanes' pins.
+The lane's placed count matches the 39,157 cells that the utilization check measures in
+run 14.
+
+Departures from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane exceeds its estimate by 12,592 cells at synthesis, which is about the size of its
+decoder alone. Its cell area is still within 3% of the estimate, because its cells are
+small: 18 um2 on average, against the 31 um2 that the estimate implies. The decoder holds
+1,582 registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Decoder register
+     - Bits
+   * - Window, four 128-bit words
+     - 512
+   * - Next-position table, 16 entries of 7 bits for each word
+     - 448
+   * - Loop register, raw 16-byte spans of two records
+     - 256
+   * - Field register, two 72-bit keys and two 48-bit timestamps
+     - 240
+   * - Running timestamp
+     - 48
+   * - Position, fill count, offsets and control
+     - 78
+
+None of these registers is behind a clock gate, so each enabled bit also has its own hold
+multiplexer. Most of the logic serves the two records that the loop retires each cycle,
+the fix of review finding R3 (``doc/design_review.rst``). Each record needs a 16-byte span
+that may start at any of the 64 bytes of the window, so two selectors of 128 bits from 64
+byte positions sit between the window and the loop register, and their selects fan out to
+every bit. They are the widest selection in the decoder. The two chained look-ups each pick 7 bits from 64 table
+entries, the second from the first one's result. Every incoming word computes 16 table
+entries, each with an add and a compare of the record length. The field stage removes the
+pointer byte from both spans, clears the TLP bytes past each record's end, and expands
+both timestamps with three 48-bit adders, because the second record's timestamp follows
+the first one's in the same cycle.
+
+The other large units follow from their widths as well. The match FIFO takes two records
+a cycle into eight entries of 116 bits and reloads its output from any entry every cycle.
+The fill writer holds three 512-bit beat entries behind clock gates. The result FIFO holds
+15 entries of 128 bits and its output register, and the sequence unit subtracts and
+compares 48-bit timestamps for each of its four rules. The top is below its estimate at
+synthesis and exceeds it only once placed, by the hold repair at its fill inputs, the
+antenna cells at the lanes' pins and its buffer trees. The counts are those of the frozen
+RTL, with nothing added or removed to move them. Each predicate costs about 790 cells at
+synthesis, so PREDICATES at 12 would add about 4,700 cells to every lane.
+
 Floorplan and power
 -------------------
 
