@@ -67,6 +67,7 @@ help:
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
 	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
+	@echo "  make worst-paths                          excerpts of the last sign-off's worst paths for the run records"
 
 # Tool versions
 # A new version of a tool reruns every step that uses it.
@@ -435,6 +436,13 @@ measure-test: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef)
 	@$(STEP) tse_lane utilization_test env LAYOUT_COMMAND="$(measure_command)" tclsh scripts/utilization_test.tcl \
 	    $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/tse_lane/utilization_test
 	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/mancos_tse/flat_design_test.log $(BUILD)/tse_lane/utilization_test.log
+
+# Worst paths of the last sign-off and flat timing, for the run records
+WORST_PATHS ?= 3
+.PHONY: worst-paths
+worst-paths:
+	@$(STEP) mancos_tse worst_paths tclsh scripts/worst_paths.tcl $(BUILD) $(BUILD)/worst_paths.txt $(WORST_PATHS)
+	@echo "worst-paths: excerpts in $(BUILD)/worst_paths.txt"
 
 # SRAM read to sequence unit latency at all four clk_seq phases, outside
 # sign-off (limit 16 clk_srch edges)
