@@ -100,6 +100,9 @@ foreach lane $lanes {
     judge "$lane to merge" [list -through [boundary pins $lane/match_* -filter "direction == output"] -to $merge_cells]
 }
 
+# Time the merge output into the sequence unit
+judge "merge to sequence unit" [list -from $merge_cells -to [boundary cells u_seq.*]]
+
 puts "$script: worst paths in $report"
 puts "$script: $passes passed, $failures failed"
 if {$failures > 0} {
