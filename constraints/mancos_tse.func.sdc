@@ -67,18 +67,33 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Phase strobes and scan ports
 # The scan ports are timed here too, because a scan flop checks its shift input
-# whatever scan_en holds. Chain 19 runs through the APB registers, so its ports are
-# timed on pclk and the rest on clk_srch.
-set srch_inputs [get_ports {phase_sync scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set srch_outputs [get_ports {phase_fill phase_match scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+# whatever scan_en holds. The last chain runs through the APB registers, so its
+# ports are timed on pclk and the others on clk_srch. The ports are found by
+# query, so that every chain is timed whatever the chain count.
+set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set srch_scan_inputs {}
+set srch_scan_outputs {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    if {$name eq "scan_in\[$pclk_chain\]" || $name eq "scan_out\[$pclk_chain\]"} {
+        continue
+    }
+    if {[string match scan_in* $name]} {
+        lappend srch_scan_inputs $port
+    } else {
+        lappend srch_scan_outputs $port
+    }
+}
+set srch_inputs [concat [get_ports phase_sync] $srch_scan_inputs]
+set srch_outputs [concat [get_ports {phase_fill phase_match}] $srch_scan_outputs]
 set srch_clock [at_mean_arrival clk_srch]
 set_input_delay {*}$srch_clock -max 4.167 $srch_inputs
 set_input_delay {*}$srch_clock -min 0.0 $srch_inputs
 set_output_delay {*}$srch_clock -max 4.167 $srch_outputs
 set_output_delay {*}$srch_clock -min 0.0 $srch_outputs
 
-set pclk_scan_inputs [get_ports {scan_in[19]}]
-set pclk_scan_outputs [get_ports {scan_out[19]}]
+set pclk_scan_inputs [get_ports "scan_in\[$pclk_chain\]"]
+set pclk_scan_outputs [get_ports "scan_out\[$pclk_chain\]"]
 set_input_delay {*}$apb_clock -max 10.0 $pclk_scan_inputs
 set_input_delay {*}$apb_clock -min 0.0 $pclk_scan_inputs
 set_output_delay {*}$apb_clock -max 10.0 $pclk_scan_outputs
