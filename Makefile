@@ -67,6 +67,7 @@ help:
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
 	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes"
+	@echo "  make views-check views-check-test         hand-off views read back as an integrator reads them"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 	@echo "  make worst-paths                          excerpts of the last sign-off's worst paths for the run records"
 
@@ -287,6 +288,8 @@ SIGNOFF_ARGS  ?=
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-test || status=1; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
@@ -478,6 +481,28 @@ measure-test: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef)
 	@$(STEP) tse_lane utilization_test env LAYOUT_COMMAND="$(measure_command)" tclsh scripts/utilization_test.tcl \
 	    $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/tse_lane/utilization_test
 	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/mancos_tse/flat_design_test.log $(BUILD)/tse_lane/utilization_test.log
+
+# Hand-off views read back as an integrator reads them: each level's
+# abstract, and each corner's timing view in a session of its own, against
+# the routed netlist, the die and the hand-off constraints, with the level
+# timed as a black box. VIEWS_BUILD names the build folder whose hand-off
+# is read, and the reports go to BUILD. The test breaks copies of the
+# top's views, so it needs a hand-off and stays out of CI.
+VIEWS_BUILD ?= $(BUILD)
+.PHONY: views-check views-check-test
+views-check:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(STEP) $$level views_check env VIEWS_COMMAND="$(measure_command)" tclsh scripts/views_check.tcl $$level \
+	        $(VIEWS_BUILD)/handoff/$$level $(VIEWS_BUILD)/$$level/final.def $(BUILD)/$$level || status=1; \
+	done; \
+	grep -h "^FAIL\|^views_check .* passed" $(foreach level,$(LEVELS),$(BUILD)/$(level)/views_check.log); \
+	exit $$status
+
+views-check-test:
+	@$(STEP) mancos_tse views_check_test env VIEWS_COMMAND="$(measure_command)" tclsh scripts/views_check_test.tcl mancos_tse \
+	    $(VIEWS_BUILD)/handoff/mancos_tse $(VIEWS_BUILD)/mancos_tse/final.def $(BUILD)/mancos_tse/views_check_test
+	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/mancos_tse/views_check_test.log
 
 # Worst paths of the last sign-off and flat timing, for the run records
 WORST_PATHS ?= 3
