@@ -39,6 +39,15 @@ merged DRC run.
    * - ``assertions.rpt``
      - The RTL's named assertions and the outcome of each testbench run
 
+The lane's LEF, Liberty views and GDS are read by the top's sign-off. The top's LEF and
+its three Liberty views are read only by ``make views-check``, which reads each level's
+abstract and each corner's timing view as you would, compares them with the routed
+netlist, the die and the hand-off constraints, and times the level as a black box. Both
+levels passed it on run 14's views. The Liberty area is the sum of the block's cells and
+macros, 95.2% of the outline, so take the block's area from the LEF. ``apb_penable`` and
+``apb_paddr[1:0]`` drive nothing inside the block and have no timing arcs. Nor have
+``scan_en`` and ``test_mode``, which the functional constraints hold at 0.
+
 Outline and pins
 ----------------
 
