@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -712,8 +713,8 @@ def write_latency_targets(directory, case):
 
 # APB vectors for the configuration run
 
-def apb_entry(registers, write, address, data=0, check=0xFFFFFFFF):
-    error, read = registers.access(write, address, data)
+def apb_entry(registers, write, address, data=0, check=0xFFFFFFFF, search_reset=False):
+    error, read = registers.access(write, address, data, search_reset)
     flags = (1 if write else 0) | (2 if error else 0)
     if write or error:
         check = 0
@@ -749,6 +750,9 @@ def apb_vectors(basic_config):
     idle.append(apb_entry(registers, True, CTRL, 0))
     idle.append(apb_entry(registers, False, STATUS))
 
+    burst = apb_burst_vectors(copy.deepcopy(registers))
+    in_reset = apb_reset_vectors(RegisterFile())
+
     # program the basic case and start it
     for address, data in config_writes(basic_config):
         registers.access(True, address, data)
@@ -769,7 +773,70 @@ def apb_vectors(basic_config):
         busy.append(apb_entry(registers, False, address))
     busy.append(apb_entry(registers, False, 0x0FC))
     busy.append(apb_entry(registers, False, STATUS, check=0x3))
-    return {"apb_idle": idle, "apb_busy": busy}
+    return {"apb_idle": idle, "apb_busy": busy, "apb_burst": burst, "apb_reset": in_reset}
+
+
+def apb_burst_vectors(registers):
+    """Reads after writes and error responses, for a master that keeps PSEL high."""
+    burst = []
+
+    def add(write, address, data=0):
+        burst.append(apb_entry(registers, write, address, data))
+
+    # each write read back at once, then overwritten and read again
+    for address, first, second in ((LANE_EN, 0x5, 0xA), (PRED_EN, 0x2A, 0x15),
+                                   (REPORT_MASK, 0x3F, 0x01),
+                                   (rule_address(1, 2), 0x12345678, 0x9ABCDEF0),
+                                   (rule_address(3, 0), 0x11, 0x22)):
+        add(True, address, first)
+        add(False, address)
+        add(True, address, second)
+        add(False, address)
+
+    # two writes to one register, then its read
+    add(True, rule_address(2, 2), 0x0000FFFF)
+    add(True, rule_address(2, 2), 0xFFFF0000)
+    add(False, rule_address(2, 2))
+
+    # errors between a write and its read
+    add(True, LANE_EN, 0x6)
+    add(False, 0x024)
+    add(False, LANE_EN)
+    add(True, STATUS, 0xFFFFFFFF)
+    add(True, LANE_EN, 0x9)
+    add(True, ID, 0x1)
+    add(False, LANE_EN)
+    add(True, predicate_address(PREDICATES, 0), 0x1)
+    add(True, 0xFFC, 0x1)
+    add(False, PRED_EN)
+
+    # ID and PARAM, answered at once, between crossing accesses
+    add(False, ID)
+    add(True, rule_address(0, 2), 0x00000100)
+    add(False, PARAM)
+    add(False, rule_address(0, 2))
+    add(False, ID)
+    add(False, PARAM)
+    add(True, PARAM, 0x0)
+    add(False, rule_address(0, 2))
+
+    # a write-only predicate word reads 0, and CTRL of 0 starts nothing
+    add(True, predicate_address(TOP, 0), 0xDEADBEEF)
+    add(False, predicate_address(TOP, 0))
+    add(True, CTRL, 0)
+    add(False, STATUS)
+    add(False, MATCH_COUNT)
+    return burst
+
+
+def apb_reset_vectors(registers):
+    """Accesses while rst_n holds the search domain in reset."""
+    in_reset = []
+    for write, address, data in ((False, ID, 0), (False, LANE_EN, 0), (True, LANE_EN, 0x3),
+                                 (False, PARAM, 0), (True, ID, 0), (False, STATUS, 0),
+                                 (True, rule_address(0, 2), 0x5), (False, ID, 0)):
+        in_reset.append(apb_entry(registers, write, address, data, search_reset=True))
+    return in_reset
 
 
 def write_apb(directory, name, entries):
