@@ -76,7 +76,8 @@
       "+test=phase +seed=7",
       "+test=config +seed=8",
       "+test=scan +seed=9",
-      "+test=rules +seed=10"
+      "+test=rules +seed=10",
+      "+test=apb_burst +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -122,12 +122,33 @@ module tse_tb;
     return beat;
   endfunction
 
+  // APB transfers as the master issues them and as the bus shows them
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_transfer;
+
+  apb_transfer apb_outstanding [$];
+  int apb_issued = 0;
+  int apb_dropped = 0;
+  int apb_completed = 0;
+  int apb_chained = 0;
+  int apb_errors = 0;
+  int apb_stale_errors = 0;
+  int apb_waits = 0;
+  int apb_most_waits = 0;
+  bit apb_back_to_back = 1'b0;
+  bit apb_release_due = 1'b0;
+  bit apb_accounted = 1'b0;
+
   // Errors and the end of a run
   int error_count = 0;
   bit run_over = 1'b0;
 
   function automatic void finish_run();
     if (run_over) return;
+    apb_account();
     run_over = 1'b1;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
@@ -538,13 +559,16 @@ module tse_tb;
     dropped = 1'b0;
     waits = 0;
 
-    // setup and access phases
+    // setup phase, straight after the last access phase while the bus is still held
+    apb_release_due = 1'b0;
     @(apb_after);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : random_word(RANDOM_APB);
+    apb_outstanding.push_back('{write, address, apb_pwdata});
+    apb_issued++;
     @(apb_after);
     apb_penable = 1'b1;
 
@@ -555,6 +579,8 @@ module tse_tb;
         dropped = 1'b1;
         break;
       end
+      a_apb_judged_in_access: assert (apb_psel === 1'b1 && apb_penable === 1'b1)
+        else fail($sformatf("APB master judged PREADY of 0x%03h outside an access phase", address));
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
@@ -567,16 +593,119 @@ module tse_tb;
       end
     end
 
+    // the reset took the transfer off the bus
+    if (dropped) begin
+      apb_dropped++;
+      void'(apb_outstanding.pop_back());
+    end
+
+    // keep PSEL high for a next access, which then begins with its setup phase at once
+    if (apb_back_to_back && !dropped) begin
+      apb_release_due = 1'b1;
+      return;
+    end
     @(apb_after);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
   endtask
 
+  // End a run of back-to-back accesses
+  task automatic apb_release();
+    apb_back_to_back = 1'b0;
+    if (!apb_release_due) return;
+    @(apb_after);
+    if (apb_release_due) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_release_due = 1'b0;
+    end
+  endtask
+
   always @(negedge presetn) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_release_due = 1'b0;
   end
+
+  // APB monitor
+  // The answer is judged only in the access phase, because PSLVERR and PRDATA hold from
+  // one transfer's end into the next transfer's setup phase and wait states.
+  localparam int BUS_IDLE = 0;
+  localparam int BUS_SETUP = 1;
+  localparam int BUS_ACCESS = 2;
+  int bus_phase = BUS_IDLE;
+  bit bus_ready = 1'b0;
+  apb_transfer bus_transfer;
+
+  always @(apb_before) apb_monitor();
+
+  function automatic void apb_monitor();
+    int phase;
+    apb_transfer seen;
+    if (presetn !== 1'b1) begin
+      bus_phase = BUS_IDLE;
+      bus_ready = 1'b0;
+      apb_waits = 0;
+      return;
+    end
+    phase = apb_psel !== 1'b1 ? BUS_IDLE : apb_penable !== 1'b1 ? BUS_SETUP : BUS_ACCESS;
+    seen = '{apb_pwrite, apb_paddr, apb_pwdata};
+
+    // check the master's phases
+    if (phase == BUS_ACCESS && bus_phase == BUS_IDLE)
+      fail($sformatf("APB access phase to 0x%03h without a setup phase", apb_paddr));
+    if (phase == BUS_ACCESS && bus_phase == BUS_ACCESS && bus_ready)
+      fail($sformatf("APB access phase to 0x%03h held after PREADY", apb_paddr));
+    if (phase != BUS_ACCESS && (bus_phase == BUS_SETUP || bus_phase == BUS_ACCESS && !bus_ready))
+      fail($sformatf("APB transfer to 0x%03h left before PREADY", bus_transfer.address));
+    if (phase == BUS_ACCESS && bus_phase != BUS_IDLE && seen != bus_transfer)
+      fail($sformatf("APB address, direction or data moved in the access phase to 0x%03h",
+                     apb_paddr));
+    if (phase == BUS_SETUP && bus_phase == BUS_ACCESS && bus_ready) apb_chained++;
+
+    // take the answer in the access phase only, once for each issued transfer
+    if (phase == BUS_ACCESS && apb_pready === 1'b1) begin
+      a_apb_answer_issued: assert (apb_outstanding.size() > 0 && apb_outstanding[0] == seen)
+        else fail($sformatf("APB %s 0x%03h answered, but the master's next open transfer is %s",
+                            seen.write ? "write" : "read", seen.address,
+                            apb_outstanding.size() == 0 ? "none" :
+                            $sformatf("0x%03h", apb_outstanding[0].address)));
+      if (apb_outstanding.size() > 0) void'(apb_outstanding.pop_front());
+      apb_completed++;
+      if (apb_pslverr === 1'b1) apb_errors++;
+      if (apb_waits > apb_most_waits) apb_most_waits = apb_waits;
+      apb_waits = 0;
+    end else begin
+      a_apb_answer_in_access: assert (apb_pready !== 1'b1)
+        else fail($sformatf("APB PREADY in the %s phase answers no open transfer",
+                            phase == BUS_IDLE ? "idle" : "setup"));
+      if (apb_pslverr === 1'b1) apb_stale_errors++;
+      if (phase == BUS_ACCESS) apb_waits++;
+    end
+    bus_phase = phase;
+    bus_ready = phase == BUS_ACCESS && apb_pready === 1'b1;
+    bus_transfer = seen;
+  endfunction
+
+  // Every issued transfer was answered once or dropped by presetn
+  // The error is counted here and not through fail, which would call finish_run again.
+  function automatic void apb_account();
+    if (apb_accounted) return;
+    apb_accounted = 1'b1;
+    note($sformatf("APB: %0d transfers issued, %0d answered, %0d dropped by presetn, %0d back to back",
+                   apb_issued, apb_completed, apb_dropped, apb_chained));
+    note($sformatf("APB: %0d answers with PSLVERR, up to %0d wait states, PSLVERR high in %0d cycles outside an answer",
+                   apb_errors, apb_most_waits, apb_stale_errors));
+    a_apb_all_answered: assert (apb_issued == apb_completed + apb_dropped
+                                && apb_outstanding.size() == 0)
+      else begin
+        error_count++;
+        $display("%0t ERROR: APB transfers: %0d issued, %0d answered, %0d dropped by presetn, %0d open",
+                 $time, apb_issued, apb_completed, apb_dropped, apb_outstanding.size());
+      end
+  endfunction
 
   task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data,
                            input bit expect_error, input logic [31:0] expect_data,
@@ -1165,6 +1294,56 @@ module tse_tb;
     run_case("rules_b");
   endtask
 
+  // PSEL held from each access phase into the next setup phase, through reads after writes,
+  // error responses, a window start and a search reset
+  task automatic test_apb_burst();
+    int first;
+
+    // registers while idle
+    apb_back_to_back = 1'b1;
+    run_apb_list("apb_idle");
+    run_apb_list("apb_burst");
+    apb_release();
+    note($sformatf("APB: %0d of %0d transfers back to back", apb_chained, apb_completed));
+
+    // program and start a window, then writes refused while it runs
+    load_case("basic");
+    apb_back_to_back = 1'b1;
+    program_case();
+    match_ready_mode = READY_LOW;
+    start_window();
+    run_apb_list("apb_busy");
+    apb_release();
+    match_ready_mode = READY_ALWAYS;
+    finish_window();
+
+    // accesses while rst_n holds the search domain
+    rst_n = 1'b0;
+    reset_shadow();
+    note("rst_n asserted");
+    repeat (8) @(search_tick);
+    first = apb_completed;
+    apb_back_to_back = 1'b1;
+    run_apb_list("apb_reset");
+    apb_release();
+    note($sformatf("APB: %0d transfers in reset, up to %0d wait states", apb_completed - first,
+                   apb_most_waits));
+    @(search_tick);
+    wait_random_time(0.3, period_ns - 2.0 * GUARD_NS - 0.3);
+    rst_n = 1'b1;
+    note("rst_n released");
+    repeat (4) @(search_tick);
+
+    // reset values after the release, then a write and its read
+    apb_back_to_back = 1'b1;
+    apb_check(1'b0, ADDR_LANE_EN, 32'h0, 1'b0, LANE_EN_RESET, 32'hFFFF_FFFF);
+    apb_write(ADDR_LANE_EN, 32'h6);
+    apb_check(1'b0, ADDR_ID, 32'h0, 1'b0, ID_VALUE, 32'hFFFF_FFFF);
+    apb_check(1'b0, ADDR_LANE_EN, 32'h0, 1'b0, 32'h6, 32'hFFFF_FFFF);
+    apb_check(1'b0, ADDR_STATUS, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+    apb_release();
+  endtask
+
   task automatic test_latency();
     run_case("latency");
   endtask
@@ -1186,6 +1365,7 @@ module tse_tb;
       "scan": test_scan();
       "rules": test_rules();
       "latency": test_latency();
+      "apb_burst": test_apb_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(search_tick);
