@@ -37,7 +37,7 @@ merged DRC run.
    * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
      - Constraints of each mode as applied to the routed level
    * - ``assertions.rpt``
-     - The RTL's named assertions and the outcome of each testbench run
+     - The named assertions of the RTL and the testbench, and the outcome of each testbench run
 
 Outline and pins
 ----------------

@@ -1,11 +1,11 @@
 # Assertion results
 
 # Usage: tclsh scripts/assertion_report.tcl DESIGN.json BENCH_LOG REPORT
-# Lists every named assertion of the design's RTL and the outcome of each
-# testbench run. The simulator ends a run with an error on a failed
-# assertion, so a run passes only if none of them failed in it. Fails on
-# a failed or missing run, a log without its summary line, or RTL without
-# assertions.
+# Lists every named assertion of the design's RTL and of its bench, and the
+# outcome of each testbench run. A failed assertion fails its run, with an
+# error from the simulator in the RTL and BENCH FAIL in the bench, so a run
+# passes only if none of them failed in it. Fails on a failed or missing
+# run, a log without its summary line, or RTL without assertions.
 package require json
 lassign $argv design_file log_file report_file
 
@@ -13,24 +13,36 @@ set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 
-# Find the named assertions
-set assertions {}
-foreach file [dict get $design files] {
-    set channel [open $file]
-    set number 0
-    set module ""
-    foreach line [split [read $channel] \n] {
-        incr number
-        if {[regexp {^\s*module\s+(\w+)} $line -> name]} {
-            set module $name
+# Find the named assertions of some files
+proc named_assertions {files} {
+    set found {}
+    foreach file $files {
+        set channel [open $file]
+        set number 0
+        set module ""
+        foreach line [split [read $channel] \n] {
+            incr number
+            if {[regexp {^\s*module\s+(\w+)} $line -> name]} {
+                set module $name
+            }
+            if {[regexp {^\s*(\w+)\s*:\s*assert\M} $line -> label]} {
+                lappend found [list $label $module $file:$number]
+            }
         }
-        if {[regexp {^\s*(\w+)\s*:\s*assert\M} $line -> label]} {
-            lappend assertions [list $label $module $file:$number]
-        }
+        close $channel
     }
-    close $channel
+    return $found
 }
+set assertions [named_assertions [dict get $design files]]
 puts "assertions: [llength $assertions] named assertions in [llength [dict get $design files]] files"
+
+# The bench's own assertions judge the bench and its bus models
+set bench_files {}
+if {[dict exists $design bench files]} {
+    set bench_files [dict get $design bench files]
+}
+set bench_assertions [named_assertions $bench_files]
+puts "assertions: [llength $bench_assertions] named assertions in the bench"
 
 # Read the bench runs
 set expected [llength [dict get $design bench plusargs]]
@@ -84,6 +96,13 @@ foreach assertion $assertions {
     puts $channel [format "  %-20s %-18s %s" {*}$assertion]
 }
 puts $channel ""
+if {[llength $bench_assertions]} {
+    puts $channel "Named assertions of the bench, checked in every run:"
+    foreach assertion $bench_assertions {
+        puts $channel [format "  %-24s %-14s %s" {*}$assertion]
+    }
+    puts $channel ""
+}
 foreach problem $problems {
     puts $channel "FAIL $problem"
     puts "assertions: FAIL $problem"
