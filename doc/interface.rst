@@ -370,6 +370,12 @@ Register details
 * An access starts when ``apb_psel`` is high and the slave is idle, in the setup or the
   access phase, so an access whose setup phase falls inside the release of ``presetn`` is
   still answered.
+* ``apb_penable`` is not read. ``apb_pready`` is high for one cycle, and the slave is idle
+  again in the next, so a master can hold ``apb_psel`` high from one access phase straight
+  into the next transfer's setup phase, and each transfer is taken once.
+* ``apb_pslverr`` and ``apb_prdata`` keep their values after a transfer ends, through the
+  next transfer's setup phase and wait states. They are valid only in the cycle in which
+  ``apb_pready`` is high.
 * ``STATUS.BUSY`` reads 1 from the first access after the ``START`` write has completed
   until the window is done. A ``CTRL`` write of 0 while idle does nothing.
 * ``LANE_DONE`` shows the merge's view: a lane disabled in ``LANE_EN`` reads 1, and every
