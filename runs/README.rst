@@ -143,3 +143,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks and density clean
      - lane 56.5%, top 23.0%
+   * - 15
+     - top, APB transfers back to back and a bus monitor in every bench run
+     - RTL simulation, 12 of 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
