@@ -144,6 +144,15 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - 0, decks and density clean
      - lane 56.5%, top 23.0%
    * - 15
+     - both levels, worst paths of run 14's sign-off and flat timing read out
+     - reports of run 14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 16
      - top, APB transfers back to back and a bus monitor in every bench run
      - RTL simulation, 12 of 12 runs
      - n/a

@@ -1,4 +1,4 @@
-Run 15: APB transfers back to back, with a bus monitor in every run
+Run 16: APB transfers back to back, with a bus monitor in every run
 ===================================================================
 
 Commits ``7602b07`` (APB lists) to ``eac2eba`` (fault patches), RTL unchanged. ``make
@@ -81,7 +81,7 @@ for the last handshake's acknowledge to fall before it raises a new request
 
    * - Sign-off check (top)
      - Run 14
-     - Run 15
+     - Run 16
    * - bench
      - 11 of 11 runs
      - 12 of 12 runs
