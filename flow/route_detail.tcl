@@ -64,6 +64,7 @@ global_route -end_incremental
 detailed_route -output_drc $drc_report
 
 # Fill the rows and join the supplies
+place_decaps_clear_of_metal1 $decap_wire_space
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -78,7 +79,7 @@ puts "route detail: rows filled"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/10_route_detail.spef
 read_spef $build/10_route_detail.spef
-set fill_obstructions [spare_critical_wires $fill_guard $fill_spare]
+set fill_obstructions [spare_critical_wires $fill_guard $fill_spare $fill_spare_adjacent]
 write_fill_rules $build/fill_rules.json
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

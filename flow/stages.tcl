@@ -164,9 +164,9 @@ proc write_fill_rules {file} {
 
 # Keep fill away from the wires of paths near their setup limit
 # Returns the fill obstructions, which the caller removes after the fill.
-proc spare_critical_wires {guard spare} {
+proc spare_critical_wires {guard spare adjacent} {
     set block [ord::get_db_block]
-    set spare_dbu [expr {round($spare * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
     set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 4 -slack_max $guard]
     set net_names [dict create]
     foreach path $paths {
@@ -202,9 +202,10 @@ proc spare_critical_wires {guard spare} {
                 if {$neighbour < 0 || $neighbour >= [llength $layers]} {
                     continue
                 }
+                set margin [expr {round(($neighbour == $level ? $spare : $adjacent) * $dbu)}]
                 set obstruction [odb::dbObstruction_create $block [lindex $layers $neighbour] \
-                    [expr {[$shape xMin] - $spare_dbu}] [expr {[$shape yMin] - $spare_dbu}] \
-                    [expr {[$shape xMax] + $spare_dbu}] [expr {[$shape yMax] + $spare_dbu}]]
+                    [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
                 $obstruction setFillObstruction
                 lappend obstructions $obstruction
             }
@@ -212,4 +213,84 @@ proc spare_critical_wires {guard spare} {
     }
     puts "fill: [llength $paths] paths within $guard ns of setup, [dict size $net_names] nets spared"
     return $obstructions
+}
+
+# Put decap cells into the gaps left after routing, clear of Metal1 wires
+# The router's checker can't see a decap cell's inner Metal1, which
+# breaks M1.b beside the router's own Metal1, so a decap cell within
+# margin um of a routed Metal1 shape is taken out again.
+proc place_decaps_clear_of_metal1 {margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin_dbu [expr {round($margin * $dbu)}]
+    set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] 1
+    }
+
+    # Index the routed Metal1 shapes and Metal1 via pads by row
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set wires [dict create]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [$via getBottomLayer] ne $metal1} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ne $metal1} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set low [expr {([$shape yMin] - $margin_dbu) / $row_height}]
+            set high [expr {([$shape yMax] + $margin_dbu) / $row_height}]
+            for {set row $low} {$row <= $high} {incr row} {
+                dict lappend wires $row $box
+            }
+        }
+    }
+
+    filler_placement [concat $::decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+    set placed 0
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} {
+            continue
+        }
+        if {[lsearch -exact $::decap_cells [[$inst getMaster] getName]] < 0} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $margin_dbu}]
+        set y1 [expr {[$box yMin] - $margin_dbu}]
+        set x2 [expr {[$box xMax] + $margin_dbu}]
+        set y2 [expr {[$box yMax] + $margin_dbu}]
+        set clear 1
+        set row [expr {([$box yMin] + [$box yMax]) / 2 / $row_height}]
+        if {[dict exists $wires $row]} {
+            foreach wire_box [dict get $wires $row] {
+                lassign $wire_box wx1 wy1 wx2 wy2
+                if {$wx1 < $x2 && $wx2 > $x1 && $wy1 < $y2 && $wy2 > $y1} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            incr placed
+        } else {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "decaps: $placed placed after routing, $removed left out beside Metal1 wires"
 }

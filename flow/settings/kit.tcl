@@ -95,6 +95,10 @@ set antenna_margin 20
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_gap_every 4
 
+# After routing, decap cells fill the gaps again wherever no routed Metal1
+# comes within this distance in um.
+set decap_wire_space 0.5
+
 # Fill cells
 # Gaps that remain after the repair get fill cells.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

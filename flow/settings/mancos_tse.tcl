@@ -149,10 +149,12 @@ set repair_modes {scan_shift}
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
-# away, on their own layer and the layers next to it. The top's paths
-# lose less to fill than the lane's, so fewer of them are spared.
+# away on their own layer and fill_spare_adjacent um on the layers next
+# to it. The top's paths lose less to fill than the lane's, so fewer of
+# them are spared.
 set fill_guard 0.6
 set fill_spare 1.5
+set fill_spare_adjacent 1.5
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so

@@ -134,10 +134,13 @@ set repair_modes {}
 set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
-# away, on their own layer and the layers next to it. At 3 um the top's
-# Metal3 stayed under its minimum density (34.7%).
-set fill_guard 1.0
+# away on their own layer and fill_spare_adjacent um on the layers next
+# to it. Sparing the paths within 1.0 ns by 1.5 um on all three layers
+# left the lane's Metal2 and Metal3 at 33.4% and 32.3% (run 14), and the
+# estimate with neighbours met setup with the smaller guard too.
+set fill_guard 0.5
 set fill_spare 1.5
+set fill_spare_adjacent 0.5
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
