@@ -65,7 +65,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk density"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
 # Tool versions
@@ -325,7 +325,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test density-test
 
 .PHONY: clean
 clean:
@@ -401,6 +401,27 @@ current-density:
 current-density-test:
 	@$(STEP) mancos_tse current_density_test tclsh scripts/current_density_test.tcl $(TECH_LEF) \
 	    $(BUILD)/mancos_tse/current_density_test
+
+# Density of each level's layout by the kit's own deck, with a margin of
+# DENSITY_MARGIN points inside every window. The top owns TopMetal2 over
+# the lanes, so the lane's TopMetal2 is judged only in the top's layout.
+DENSITY_DECK   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_MARGIN ?= 2.0
+tse_lane_density_skip   := TopMetal2
+mancos_tse_density_skip :=
+.PHONY: density density-test
+density: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	@status=0; \
+	$(foreach level,$(LEVELS),rm -rf $(BUILD)/$(level)/density; \
+	    $(STEP) $(level) density_deck $(PYTHON) $(DENSITY_DECK) --path=$(BUILD)/$(level)/final.gds --topcell=$(level) \
+	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$(level)/density; \
+	    $(PYTHON) scripts/density_margin.py $(level) $(BUILD)/$(level)/density/final_$(level)_density.log \
+	        $(DENSITY_MARGIN) $($(level)_density_skip) | tee $(BUILD)/$(level)/density.rpt; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; ) \
+	exit $$status
+
+density-test:
+	@$(STEP) mancos_tse density_test $(PYTHON) scripts/density_margin_test.py $(BUILD)/mancos_tse/density_test
 
 # Timing of the routed levels with switching neighbours, by the router's
 # model, which the sign-off leaves out. COUPLING=1 leaves them out too.
