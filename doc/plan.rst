@@ -1175,6 +1175,59 @@ past each SRAM, short of the cut rows, so the rails beside an SRAM still meet a 
 strap. The power grid stage stops if any supply pin is on no net or if either supply is
 not in one piece.
 
+Density and fill
+~~~~~~~~~~~~~~~~
+
+The kit's density rules apply to the whole die, so the sign-off judges them on the top's
+layout, which holds the lanes' fill and owns TopMetal2 over them. Every layer should stand
+at least 2 points inside its window. A metal-only ECO, a rerouted net or a change to the
+lanes' fill then can't move a layer out of its window, and the top's Metal3 at 1.0 point
+(run 14) was close enough for one trial top to fall under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Window (%)
+     - Aim (%)
+     - Source of the density
+   * - Activ
+     - 35 to 55
+     - 37 to 53
+     - cells, decap cells (44% Activ) and fill cells (37%)
+   * - GatPoly
+     - from 15
+     - from 17
+     - cells and decap cells
+   * - Metal1
+     - 35 to 60
+     - 37 to 58
+     - cell metal and rails, decap cells (50% Metal1) and fill cells (24%)
+   * - Metal2 to Metal5
+     - 35 to 60
+     - 37 to 58
+     - wires, supply straps and metal fill of 1 to 5 um
+   * - TopMetal1, TopMetal2
+     - 25 to 70
+     - 27 to 68
+     - straps and metal fill of 5 to 10 um
+
+Activ and Metal1 come from the rows, because fill shapes on Metal1 can't see the cells'
+inner metal. Decap cells go in before detailed routing, one in four taken out again so that
+the repair after routing finds gaps, and after the repair every gap that no routed Metal1
+shape or Metal1 via pad comes within 0.5 um of gets a decap cell again. Fill cells close
+the rest. The metal fill stays 1.5 um from the wires of paths near their setup limit, on
+their own layer, and 0.5 um (lane) or 1.5 um (top) on the layers next to it, because fill
+beside a wire adds load that the estimate with switching neighbours reads as delay. The
+lane spares the paths within 0.5 ns of setup, the top those within 0.6 ns.
+
+The lane alone can't reach the aim on Metal2 and Metal3 with the router's fill. Its
+Metal3 wires cover 23% of the lane and leave gaps narrower than a fill shape with its
+spacing, and with no wire spared at all the fill reached 35.6%. ``make density`` runs the
+kit's deck on both layouts and judges every layer against the aim (the lane's TopMetal2
+aside), so it fails on the lane's Metal2 and Metal3, which stand listed as open.
+
 Scan chains
 ~~~~~~~~~~~
 
