@@ -72,10 +72,10 @@ The excerpts below were written by::
    make worst-paths
 
 with this run's build folder as ``build``, where ``signoff`` is a link to the sign-off
-folder of run 14's build folder (``/var/cache/fill-build/signoff``) and ``mancos_tse``
-holds the flat timing run again. The same script on run 14's build folder as it stands::
+folder of run 14's build folder and ``mancos_tse``
+holds the flat timing run again. The same script on run 14's build folder as it stands (``RUN14_BUILD``)::
 
-   tclsh scripts/worst_paths.tcl /var/cache/fill-build build/run14_worst_paths.txt
+   tclsh scripts/worst_paths.tcl RUN14_BUILD build/run14_worst_paths.txt
 
 gave the same text less the four ``merge to sequence unit`` entries.
 
