@@ -6,6 +6,8 @@ Run 14 met every density limit of the kit at the top, but Metal3 stood 1.0 point
 This run aims every layer 2 points inside its window. The trials ran on run 14's sources
 with one change each, at both levels from the floorplan to the finished layout, and the
 kit's density deck or a KLayout sum of each layer's area over the die measured them. The
+top's density below comes from its sign-off DRC (``signoff run --only drc``) on the trial
+layouts, which runs the kit's density rules. The
 estimate with switching neighbours (``make crosstalk``) judged the timing cost.
 
 Where the density is short
@@ -79,55 +81,55 @@ Density by the kit's deck, before (run 14) and after (this run's trial layouts):
      - 37.14
      - 37.93
      - 36.54
-     - TOPACTIV
+     - 37.72
    * - GatPoly
      - from 15
      - 21.97
      - 22.51
      - 23.13
-     - TOPGATPOLY
+     - 23.92
    * - Metal1
      - 35 to 60
      - 37.55
      - 39.01
      - 36.85
-     - TOPMETAL1
+     - 39.04
    * - Metal2
      - 35 to 60
      - 33.41
      - 36.47
      - 38.56
-     - TOPMETAL2
+     - 40.91
    * - Metal3
      - 35 to 60
      - 32.26
      - 34.72
      - 36.02
-     - TOPMETAL3
+     - 38.00
    * - Metal4
      - 35 to 60
      - 36.31
      - 40.99
      - 40.86
-     - TOPMETAL4
+     - 44.49
    * - Metal5
      - 35 to 60
      - 40.27
      - 43.44
      - 42.25
-     - TOPMETAL5
+     - 44.76
    * - TopMetal1
      - 25 to 70
      - 44.17
      - 47.79
      - 42.78
-     - TOPTM1
+     - 45.67
    * - TopMetal2
      - 25 to 70
      - owned by the top
      - owned by the top
      - 39.75
-     - TOPTM2
+     - 39.75
 
 The estimate with neighbours on the trial layouts::
 
