@@ -439,7 +439,7 @@ current-density:
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(STEP) $$level current_density tclsh scripts/current_density.tcl $(TECH_LEF) \
-	        build/signoff/$$level/ir $$level || status=1; \
+	        build/signoff/$$level/ir $$level $(BUILD)/$$level/final.def || status=1; \
 	done; \
 	grep -h "^PASS\|^FAIL" $(foreach level,$(LEVELS),$(BUILD)/$(level)/current_density.log); \
 	exit $$status

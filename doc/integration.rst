@@ -113,6 +113,12 @@ every fourth clk_srch cycle from the chip's phase source, shared by every block 
 same root, so that all of them see the same clk_fill and clk_seq edges.
 ``phase_fill`` and ``phase_match`` show the phase in use.
 
+The search ASIC carries two engines. Drive both ``phase_sync`` pins from the same strobe
+and both clk_srch pins from the same root, balanced to the insertion delays above, so that
+the two engines divide on the same edges. Each engine's ``phase_fill`` and ``phase_match``
+then rise in the same clk_srch cycle, which the chip's test can compare to confirm the
+alignment after power-up.
+
 Port timing
 -----------
 

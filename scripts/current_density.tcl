@@ -1,14 +1,16 @@
 # Supply current density
 
-# Usage: tclsh scripts/current_density.tcl TECH_LEF IR_FOLDER LEVEL
+# Usage: tclsh scripts/current_density.tcl TECH_LEF IR_FOLDER LEVEL [DEF]
 # Reads the segment currents that the sign-off's static drop analysis
 # writes for each supply net (NET.current.csv, in amperes) and holds each
 # to the technology LEF's DC current density limit. A wire segment is
-# taken at the layer's minimum width, and a via between two layers as a
-# single cut, so each figure bounds the real density from above. Fails on
-# a missing net, a line that does not parse, current on a layer without
-# a limit, or any segment over its limit.
-lassign $argv tech_lef ir_folder level
+# taken at the narrowest supply wire that the layout's DEF draws on its
+# layer, or at the layer's minimum width where the DEF draws none or none
+# is given, and a via between two layers as a single cut, so each figure
+# bounds the real density from above. Fails on a missing net or DEF, a
+# line that does not parse, current on a layer without a limit, or any
+# segment over its limit.
+lassign $argv tech_lef ir_folder level def
 set nets {VDD VSS}
 
 # Read the limits
@@ -34,6 +36,45 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Read the narrowest supply wire of each layer
+set problems {}
+if {$def ne ""} {
+    if {![file exists $def]} {
+        lappend problems "$def is missing"
+    } else {
+        puts "current_density: reading supply wire widths from $def"
+        set channel [open $def]
+        set units 0
+        set inside 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
+                continue
+            }
+            if {[regexp {^\s*SPECIALNETS\s} $line]} {
+                set inside 1
+            } elseif {[regexp {^\s*END\s+SPECIALNETS} $line]} {
+                break
+            } elseif {$inside && [regexp {(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s} $line -> layer drawn] && $drawn > 0} {
+                if {![info exists supply_width($layer)] || $drawn < $supply_width($layer)} {
+                    set supply_width($layer) $drawn
+                }
+            }
+        }
+        close $channel
+        if {$units == 0 || ![info exists supply_width]} {
+            lappend problems "$def holds no DEF units or no supply wire"
+        } else {
+            foreach layer [lsort [array names supply_width]] {
+                set supply_width($layer) [expr {double($supply_width($layer)) / $units}]
+                if {[info exists width($layer)] && $supply_width($layer) > $width($layer)} {
+                    puts [format "current_density: %s supply wires are %.3f um or wider" $layer $supply_width($layer)]
+                    set width($layer) $supply_width($layer)
+                }
+            }
+        }
+    }
+}
+
 # Limit in mA of a wire segment on one layer, or of a via between two
 proc limit_of {from to} {
     global order type width density
@@ -55,7 +96,6 @@ proc limit_of {from to} {
     return $density($cut)
 }
 
-set problems {}
 set rows {}
 foreach net $nets {
     set path $ir_folder/$net.current.csv

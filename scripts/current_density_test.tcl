@@ -24,10 +24,10 @@ proc write_case {name nets} {
 }
 
 # Run the check, which must end as expected
-proc check {name folder expect pattern} {
+proc check {name folder expect pattern {def ""}} {
     puts "current_density_test: $name"
     set failed [catch {
-        exec tclsh scripts/current_density.tcl $::tech_lef $folder test 2>@1
+        exec tclsh scripts/current_density.tcl $::tech_lef $folder test {*}$def 2>@1
     } output]
     set outcome [expr {$failed ? "fails" : "passes"}]
     if {$outcome eq $expect && [string first $pattern $output] >= 0} {
@@ -53,6 +53,22 @@ check clean [write_case clean [dict create VDD $good VSS $good]] passes "within 
 # A rail over 1 mA/um at the 0.16 um minimum width
 set hot [linsert $good end Metal1,20.0,5.0,Metal1,22.0,5.0,2.0e-04]
 check hot_rail [write_case hot_rail [dict create VDD $hot VSS $good]] fails "Metal1 carries 0.2000 mA"
+
+# The same rail drawn 0.44 um wide in the layout
+set channel [open $work/rails.def w]
+puts $channel "UNITS DISTANCE MICRONS 1000 ;\nSPECIALNETS 1 ;\n- VDD ( * VDD ) + USE POWER\n  + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 0 5000 ) ( 40000 5000 )\n  NEW Metal2 0 + SHAPE STRIPE ( 12000 5000 ) Via1 ;\nEND SPECIALNETS"
+close $channel
+set hot [linsert $good end Metal1,20.0,5.0,Metal1,22.0,5.0,2.0e-04]
+check wide_rail [write_case wide_rail [dict create VDD $hot VSS $good]] passes "within its limit" $work/rails.def
+set hot [linsert $good end Metal1,20.0,5.0,Metal1,22.0,5.0,5.0e-04]
+check hot_wide_rail [write_case hot_wide_rail [dict create VDD $hot VSS $good]] fails "over its limit of 0.4400 mA" $work/rails.def
+
+# A layout without supply wires, and none at all
+set channel [open $work/empty.def w]
+puts $channel "UNITS DISTANCE MICRONS 1000 ;\nSPECIALNETS 0 ;\nEND SPECIALNETS"
+close $channel
+check no_supply [write_case no_supply [dict create VDD $good VSS $good]] fails "no supply wire" $work/empty.def
+check lost_def [write_case lost_def [dict create VDD $good VSS $good]] fails "is missing" $work/none.def
 
 # A via over 0.4 mA a cut
 set hot [linsert $good end Metal2,20.0,5.0,Metal3,20.0,5.0,-5.0e-04]
