@@ -451,6 +451,8 @@ current-density-test:
 # Density of each level's layout by the kit's own deck, with a margin of
 # DENSITY_MARGIN points inside every window. The top owns TopMetal2 over
 # the lanes, so the lane's TopMetal2 is judged only in the top's layout.
+# The deck fails the lane on that layer, so its verdict is left to the
+# margin script, which fails when the deck's table is missing.
 DENSITY_DECK   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_MARGIN ?= 2.0
 tse_lane_density_skip   := TopMetal2
@@ -460,7 +462,8 @@ density: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	@status=0; \
 	$(foreach level,$(LEVELS),rm -rf $(BUILD)/$(level)/density; \
 	    $(STEP) $(level) density_deck $(PYTHON) $(DENSITY_DECK) --path=$(BUILD)/$(level)/final.gds --topcell=$(level) \
-	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$(level)/density; \
+	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$(level)/density \
+	        || echo "density: $(level) under a window of the kit's deck, judged below"; \
 	    $(PYTHON) scripts/density_margin.py $(level) $(BUILD)/$(level)/density/final_$(level)_density.log \
 	        $(DENSITY_MARGIN) $($(level)_density_skip) | tee $(BUILD)/$(level)/density.rpt; \
 	    test $${PIPESTATUS[0]} -eq 0 || status=1; ) \
