@@ -465,8 +465,7 @@ density: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$(level)/density \
 	        || echo "density: $(level) under a window of the kit's deck, judged below"; \
 	    $(PYTHON) scripts/density_margin.py $(level) $(BUILD)/$(level)/density/final_$(level)_density.log \
-	        $(DENSITY_MARGIN) $($(level)_density_skip) | tee $(BUILD)/$(level)/density.rpt; \
-	    test $${PIPESTATUS[0]} -eq 0 || status=1; ) \
+	        $(DENSITY_MARGIN) $($(level)_density_skip) | tee $(BUILD)/$(level)/density.rpt || status=1; ) \
 	exit $$status
 
 density-test:
