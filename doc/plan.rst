@@ -1228,6 +1228,64 @@ spacing, and with no wire spared at all the fill reached 35.6%. ``make density``
 kit's deck on both layouts and judges every layer against the aim (the lane's TopMetal2
 aside), so it fails on the lane's Metal2 and Metal3, which stand listed as open.
 
+The kit's deck gave these densities (%) before the change (run 14) and in the release run
+(run 19). Run 17 in ``runs/`` has the trials between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Lane, run 14
+     - Lane, run 19
+     - Top, run 14
+     - Top, run 19
+   * - Activ
+     - 37.14
+     - 37.93
+     - 36.54
+     - 37.72
+   * - GatPoly
+     - 21.97
+     - 22.51
+     - 23.13
+     - 23.92
+   * - Metal1
+     - 37.55
+     - 39.01
+     - 36.85
+     - 39.04
+   * - Metal2
+     - 33.41
+     - 36.47
+     - 38.56
+     - 40.91
+   * - Metal3
+     - 32.26
+     - 34.72
+     - 36.02
+     - 38.00
+   * - Metal4
+     - 36.31
+     - 40.99
+     - 40.86
+     - 44.49
+   * - Metal5
+     - 40.27
+     - 43.44
+     - 42.25
+     - 44.76
+   * - TopMetal1
+     - 44.17
+     - 47.79
+     - 42.78
+     - 45.67
+   * - TopMetal2
+     - none, owned by the top
+     - none, owned by the top
+     - 39.75
+     - 39.75
+
 Scan chains
 ~~~~~~~~~~~
 

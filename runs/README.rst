@@ -161,3 +161,21 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - n/a
      - n/a
      - n/a
+   * - 17
+     - both, decap cells after routing, closer fill beside the lane's paths; density trials
+     - trial GDS of both levels, lane and top DRC, top density
+     - +0.182 lane, +0.131 top (flow reports, neighbours counted)
+     - 0
+     - +0.117 lane, +0.314 top (neighbours counted)
+     - none
+     - 0, lane deck and top density clean
+     - lane 56.5%, top 23.2%
+   * - 19
+     - both, release 1.0 from a clean clone; ``make signoff --record``, ``--release``
+     - GDS, SIGNOFF PASS at both levels with lock and goals
+     - +0.712 lane, +0.854 top, +0.723 flat
+     - 0
+     - +0.108 lane, +0.120 top, +0.096 flat
+     - none
+     - 0, decks and density clean
+     - lane 56.5%, top 23.2%
