@@ -64,7 +64,7 @@ help:
 	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views LEVEL-congestion"
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
-	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench ci tools-check"
+	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench mutant-proofs ci tools-check"
 	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 
@@ -308,6 +308,17 @@ early: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_place_detail.d
 equiv: $(BUILD)/tse_lane/7_place_detail.def
 	@$(STEP) tse_lane equiv $(call equiv_run,tse_lane,$(tse_lane_rtl),$(tse_lane_inc),$(BUILD)/tse_lane/7_place_detail.v,$(BUILD)/tse_lane/synth/stages,$(tse_lane_clocks),$(tse_lane_resets),$(BUILD)/tse_lane/equiv)
 
+# Proofs that surviving mutants change no output, with a mutant that the
+# bench catches as the control. MUTANTS names jobs to run instead,
+# those still open among them.
+MUTANTS ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@$(STEP) mancos_tse mutant_proofs env THREADS=$(THREADS) tclsh tools/mutant_proof.tcl tests/mutants/proofs.json \
+	    $(BUILD)/mutant_proofs $(MUTANTS)
+	@sed -n '/^mutant proofs:/,$$p' $(BUILD)/mancos_tse/mutant_proofs.log
+
 # Floorplan and scan targets of each placed level, and the check's own
 # test on a copy of the lane with planted faults
 .PHONY: check-floorplan
@@ -325,7 +336,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test
+	@scripts/ci.sh lint bench assertions assertions-test signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test
 
 .PHONY: clean
 clean:
