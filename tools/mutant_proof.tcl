@@ -1,12 +1,7 @@
 # Equivalence proofs of surviving mutants
 
 # Usage: tclsh tools/mutant_proof.tcl JOBS WORK [NAME...]
-# Each job of the list names a unit, its sources, a patch that puts one
-# mutant into a copy of them, and the constraint of the proof. The mutated
-# copy is synthesized and proved equal to its own RTL, and then to the
-# unmutated RTL from reset. A job passes when that second proof gives the
-# verdict that the job expects; an undecided proof fails. Jobs marked open
-# run only when named.
+# Jobs marked open run only when named. An undecided proof fails.
 package require json
 lassign $argv jobs_file work
 set only [lrange $argv 2 end]
