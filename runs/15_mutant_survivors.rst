@@ -190,6 +190,9 @@ No case was added to the bench, so the sign-off's scores are unchanged at commit
      - argued in runs 4 and 9
      - argued here, proof undecided
 
+``make ci``, with the mutant proofs among its steps, passed on four cores in 982 s
+(``15 passed, 0 failed``; ``signoff-bench`` 568 s, ``mutant-proofs`` 172 s).
+
 Not checked: the proofs of lane 28 and 92 cover functional mode only. In scan shift the
 predicate gates pass every edge and SRAM 0 is enabled, which the chains and the reset
 after scan keep from any functional output, but no proof covers it.
