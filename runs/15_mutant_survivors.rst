@@ -57,7 +57,7 @@ What each mutant changes
      - A_MEN of SRAM 0 is held at 1, also in test mode.
    * - lane 97
      - ``tse_reader.v:101``, ``u_reader.scan_half``
-     - Reset no longer clears the half that the reader scans; a window start still does.
+     - Reset no longer clears the half that the reader scans. A window start still does.
    * - lane 104
      - ``tse_decoder.v:231``, ``u_decoder.segment_error``
      - In the IDLE and DONE states the segment error follows ``start_wrong`` instead of 0.
@@ -67,13 +67,14 @@ bench:
 
 * Top 0 reaches the ports only through the merge, which counts a lane word only while
   ``active`` is high. That rises 15 edges after the merge sees START, and lane 0 shows the
-  window start two edges after the merge. The lane's own ports do differ: the interface
-  document says that a lane's ``match_valid`` is low until the first window start. Only a
+  window start two edges after the merge. The lane's own ports do differ, since the lane's
+  ``match_valid`` must stay low until the first window start (Mancos-TSE interface, lane
+  partition ports). Only a
   bench of the lane alone could see that, and the sign-off runs the lane's mutants through
   the top's bench.
 * Top 25 needs a beat in lane 0's buffer at a window start. Beats are taken only while
-  ``fill_ready`` is high, which is after START and until the lane's last beat; a window is
-  done only once lane 0's last segment is written; START is refused while a window runs,
+  ``fill_ready`` is high, which is after START and until the lane's last beat. A window is
+  done only once lane 0's last segment is written, START is refused while a window runs,
   and reset empties the buffer. Such a write would also land on an address that the new
   window writes again before the reader reads it.
 * Top 99 needs a second record whose successor lies at least 129 bytes past the loop's
@@ -109,6 +110,8 @@ held at 0, as in functional mode. Lane 107, a mutant that the bench catches, is 
    PASS  lane_92   equal      tse_sram_bank
    4 passed, 0 failed
 
+The checker's own verdict lines are in the tools' log excerpts, under Mutant proofs.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 34 56
@@ -118,40 +121,40 @@ held at 0, as in functional mode. Lane 107, a mutant that the bench catches, is 
      - Verdict
    * - lane 104
      - ``tse_decoder``, any input
-     - EQUIVALENT, mode reset, 4 ticks of clk_srch in reset
+     - equal from reset, held for four clk_srch edges
    * - lane 28
-     - ``tse_lane`` with the fill writer, SRAM bank, reader, decoder and match FIFO as boxes;
-       reset never released at a clock edge
-     - EQUIVALENT, mode reset, race: hold
+     - ``tse_lane`` with the fill writer, SRAM bank, reader, decoder and match FIFO as
+       boxes, and the reset never released at a clock edge
+     - equal from reset
    * - lane 92
      - ``tse_sram_bank`` with the kit's SRAM model
-     - EQUIVALENT, mode strict (no reset), register by register
+     - equal register by register from any equal start, since the unit has no reset
    * - lane 107 (control)
      - ``tse_decoder``, any input
-     - NOT-EQUIVALENT, "the designs differ at format_error in frame 18"
+     - different at ``format_error``, 18 steps after reset
    * - top 0
      - ``mancos_tse`` with lane 0 apart and its fill writer, SRAM bank, reader, decoder and
        predicates as boxes, the other lanes, APB registers, fill port, sequence unit and
        result FIFO as boxes
-     - INCONCLUSIVE after 4 minutes, "no relation between the registers was found"
+     - undecided after 4 minutes, no relation found between the two designs' registers
    * - top 25
      - ``mancos_tse`` with lane 0 apart, its SRAM bank and predicates, the other lanes, APB
        registers, sequence unit and result FIFO as boxes
-     - INCONCLUSIVE after 7 minutes, as top 0
+     - undecided after 7 minutes, as top 0
    * - top 99
      - ``tse_lane`` with the fill writer, SRAM bank, predicates and match FIFO as boxes
-     - INCONCLUSIVE, "the search for a relation used up its share at 930 s"
+     - undecided, the search for a relation ran out of time after 930 s
    * - lane 97
      - ``mancos_tse`` with lane 0 apart, its SRAM bank, predicates and match FIFO, the other
        lanes, APB registers, merge, sequence unit and result FIFO as boxes
-     - INCONCLUSIVE after 12 minutes, as top 0
+     - undecided after 12 minutes, as top 0
 
 The first proof of lane 28 found a difference: ``rst_n`` rising at the instant of a clk_srch
 edge, where the boundary registers take that edge's address while ``reset_clock`` still
 reads the reset, so the mutant writes MASK word 5. In the design the top releases the
 lane's reset from a register on clk_srch, and sign-off times its recovery and removal, so
 the job holds the release clear of the edges. The decoder alone, with its inputs free, is
-not equal for top 99 (a difference at ``format_error`` in frame 34): the argument needs the
+not equal for top 99 (a difference at ``format_error`` 34 steps after reset): the argument needs the
 reader's word count to agree with the decoder's, so that proof takes the lane.
 
 The four open proofs each rest on a relation over several cycles between units, such as
@@ -167,7 +170,7 @@ After
 -----
 
 No case was added to the bench, so the sign-off's scores are unchanged at commit
-``627f16c``; its report names the same survivors::
+``627f16c``, and the report names the same survivors::
 
    signoff run signoff/mancos_tse.toml --only design,bench,mutants -j 4 --out build/so_mancos_tse_1
    signoff run signoff/tse_lane.toml --only design,bench,mutants -j 4 --out build/so_tse_lane_1
@@ -191,7 +194,7 @@ No case was added to the bench, so the sign-off's scores are unchanged at commit
      - argued here, proof undecided
 
 ``make ci``, with the mutant proofs among its steps, passed on four cores in 982 s
-(``15 passed, 0 failed``; ``signoff-bench`` 568 s, ``mutant-proofs`` 172 s).
+(``15 passed, 0 failed``), ``signoff-bench`` taking 568 s and ``mutant-proofs`` 172 s.
 
 Not checked: the proofs of lane 28 and 92 cover functional mode only. In scan shift the
 predicate gates pass every edge and SRAM 0 is enabled, which the chains and the reset
