@@ -57,10 +57,13 @@ What each mutant changes
      - A_MEN of SRAM 0 is held at 1, also in test mode.
    * - lane 97
      - ``tse_reader.v:101``, ``u_reader.scan_half``
-     - Reset no longer clears the half that the reader scans. A window start still does.
+     - Reset no longer clears the half that the reader scans, which keeps its clock
+       through the reset. A window start still clears it.
    * - lane 104
      - ``tse_decoder.v:231``, ``u_decoder.segment_error``
-     - In the IDLE and DONE states the segment error follows ``start_wrong`` instead of 0.
+     - In the IDLE and DONE states the segment's end and error both follow
+       ``start_wrong`` instead of 0. The report names only ``segment_error``, but the
+       condition that the mutant changes drives both.
 
 No legal input shows any of them at a port of the top, so no new case was added to the
 bench:
@@ -96,18 +99,19 @@ Proofs
 ------
 
 ``make mutant-proofs`` (``tools/mutant_proof.tcl``, jobs in ``tests/mutants/``) puts each
-mutant into a copy of the RTL with a patch, synthesizes the copy, proves the netlist equal
+mutant into a copy of the RTL with a patch, written to do what the sign-off's mutated
+netlist (``mutants/mutated.v`` of each run above) does for that mutant, synthesizes the copy, proves the netlist equal
 to its own RTL and then proves it equal to the unmutated RTL from reset. A job names the
 unit, the modules left as black boxes (free outputs, the same in both designs, and inputs
 compared), and the constraint. Where the unit has them, ``test_mode`` and ``scan_en`` are
 held at 0, as in functional mode. Lane 107, a mutant that the bench catches, is the control::
 
-   make mutant-proofs THREADS=3
+   make mutant-proofs
 
    PASS  lane_104  equal      tse_decoder
-   PASS  lane_107  differ     tse_decoder
    PASS  lane_28   equal      tse_lane
    PASS  lane_92   equal      tse_sram_bank
+   PASS  lane_107  differ     tse_decoder
    4 passed, 0 failed
 
 The checker's own verdict lines are in the tools' log excerpts, under Mutant proofs.
@@ -143,11 +147,12 @@ The checker's own verdict lines are in the tools' log excerpts, under Mutant pro
      - undecided after 7 minutes, as top 0
    * - top 99
      - ``tse_lane`` with the fill writer, SRAM bank, predicates and match FIFO as boxes
-     - undecided, the search for a relation ran out of time after 930 s
+     - undecided, the search for a relation ran out of time after 930 s, and after
+       2,561 s with a budget of 3,600 s
    * - lane 97
      - ``mancos_tse`` with lane 0 apart, its SRAM bank, predicates and match FIFO, the other
        lanes, APB registers, merge, sequence unit and result FIFO as boxes
-     - undecided after 12 minutes, as top 0
+     - undecided, the search for a relation ran out of time after 773 s
 
 The first proof of lane 28 found a difference: ``rst_n`` rising at the instant of a clk_srch
 edge, where the boundary registers take that edge's address while ``reset_clock`` still
