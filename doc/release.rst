@@ -87,4 +87,8 @@ Known limits
   The flow's extraction and the crosstalk estimate include them.
 * The engine holds 178,036 placed cells, 2.2 times the requirements' estimate of about
   79,000, with PREDICATES at 6. ``doc/plan.rst`` gives the corrected plan by unit.
-* MUTANTS_LIMIT
+* Four mutants that the bench does not catch stand on an argument, with the equivalence
+  checker's proof undecided: top 0 and 25, top control 99 and lane control 97 (run 18). Lane
+  28 and controls 92 and 104 are proved to change no output in functional mode.
+* The lane's timing views are the only view of the lanes in the top's sign-off, so a
+  neighbour of a lane pin counts as switching in the crosstalk estimate at the top.

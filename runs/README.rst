@@ -170,6 +170,15 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, lane deck and top density clean
      - lane 56.5%, top 23.2%
+   * - 18
+     - both, the seven surviving mutants: three proved, four argued with proofs undecided
+     - equivalence proofs, mutant check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 19
      - both, release 1.0 from a clean clone; ``make signoff --record``, ``--release``
      - GDS, SIGNOFF PASS at both levels with lock and goals
