@@ -168,8 +168,8 @@ the lane's reset, and the checker finds only relations between the registers of 
 designs. They stay in ``tests/mutants/proofs.json`` as open jobs, which run when named
 (``make mutant-proofs MUTANTS=top_0``). A model check of the same units with the open
 tools (property-directed reachability on a miter of the two designs) gave no answer either:
-none in 25 minutes for top 0 and none in 10 minutes for top 99. It is not part of the
-project.
+none in 25 minutes for top 0 (10 more with pclk held, which drives only boxes there) and
+none in 10 minutes for top 99. It is not part of the project.
 
 After
 -----
