@@ -149,6 +149,9 @@ module tse_tb;
   function automatic void finish_run();
     if (run_over) return;
     apb_account();
+`ifdef TSE_RTL_CHECKS
+    lane_check_summary();
+`endif
     run_over = 1'b1;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
@@ -1347,6 +1350,133 @@ module tse_tb;
   task automatic test_latency();
     run_case("latency");
   endtask
+
+`ifdef TSE_RTL_CHECKS
+  // Lane partition checks
+  // These read the lanes' ports and one decoder register through the hierarchy of the RTL,
+  // which the netlists and the sign-off's mutant builds do not keep, so only the RTL runs
+  // of the bench define TSE_RTL_CHECKS.
+  `define TSE_LANES(name) {dut.u_lane3.name, dut.u_lane2.name, dut.u_lane1.name, dut.u_lane0.name}
+
+  localparam logic [6:0] LANE_ADDR_START = 7'h7E;
+
+  wire [LANES-1:0] lane_clk_srch = `TSE_LANES(clk_srch);
+  wire [LANES-1:0] lane_clk_fill = `TSE_LANES(clk_fill);
+  wire [LANES-1:0] lane_rst_n = `TSE_LANES(rst_n);
+  wire [LANES-1:0] lane_test_mode = `TSE_LANES(test_mode);
+  wire [LANES-1:0] lane_cfg_valid = `TSE_LANES(cfg_valid);
+  wire [7*LANES-1:0] lane_cfg_addr = `TSE_LANES(cfg_addr);
+  wire [LANES-1:0] lane_fill_valid = `TSE_LANES(fill_in_valid);
+  wire [2*LANES-1:0] lane_fill_lane = `TSE_LANES(fill_in_lane);
+  wire [LANES-1:0] lane_fill_last = `TSE_LANES(fill_in_last);
+  wire [LANES-1:0] lane_fill_credit = `TSE_LANES(fill_credit);
+  wire [LANES-1:0] lane_match_valid = `TSE_LANES(match_valid);
+  wire [LANES-1:0] lane_pair_taken = `TSE_LANES(u_decoder.scan_valid_b);
+  wire [15*LANES-1:0] lane_position = `TSE_LANES(u_decoder.position);
+
+  `undef TSE_LANES
+
+  // Counts for the summary
+  int lane_starts [LANES] = '{0, 0, 0, 0};
+  int lane_kept [LANES] = '{0, 0, 0, 0};
+  int lane_pairs [LANES] = '{0, 0, 0, 0};
+  int lane_farthest [LANES] = '{0, 0, 0, 0};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_check
+    wire clock = lane_clk_srch[k];
+    wire fill_clock = lane_clk_fill[k];
+    wire reset_n = lane_rst_n[k];
+    wire test = lane_test_mode[k];
+    wire start_write = lane_cfg_valid[k] && lane_cfg_addr[7*k +: 7] == LANE_ADDR_START;
+    wire kept = lane_fill_valid[k] && lane_fill_lane[2*k +: 2] == 2'd0;
+    wire [14:0] position = lane_position[15*k +: 15];
+
+    // Count edges since the first start write after reset, up to 3
+    int start_age = 0;
+    int start_number = 0;
+
+    always @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        start_age <= 0;
+        start_number <= 0;
+      end else begin
+        if (start_age > 0 && start_age < 3) start_age <= start_age + 1;
+        else if (start_age == 0 && start_write) start_age <= 1;
+        if (start_write) begin
+          start_number <= start_number + 1;
+          lane_starts[k]++;
+        end
+      end
+    end
+
+    // Count kept beats and credits, and close the window at the last beat
+    int beats_kept = 0;
+    int credits_back = 0;
+    int closed_number = 0;
+
+    always @(posedge fill_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        beats_kept <= 0;
+        credits_back <= 0;
+        closed_number <= 0;
+      end else if (!test) begin
+        if (kept) begin
+          beats_kept <= beats_kept + 1;
+          lane_kept[k]++;
+        end
+        if (lane_fill_credit[k]) credits_back <= credits_back + 1;
+        if (kept && lane_fill_last[k]) closed_number <= start_number;
+      end
+    end
+
+    // Check that the lane word is valid from the second edge after the boundary register
+    // takes the first start, and never before
+    a_lane_valid_after_start: assert property (@(posedge clock) disable iff (!reset_n || test)
+        lane_match_valid[k] == (start_age == 3))
+      else fail($sformatf("a_lane_valid_after_start: lane %0d match_valid is %b %s", k,
+                          $sampled(lane_match_valid[k]), $sampled(start_age) == 3 ?
+                          "after its window start" : "before its first window start since reset"));
+
+    // Check that beats arrive only between a start write and the lane's last beat
+    a_lane_beat_in_window: assert property (@(posedge fill_clock) disable iff (!reset_n || test)
+        kept |-> start_number != closed_number)
+      else fail($sformatf("a_lane_beat_in_window: lane %0d kept a beat %s", k,
+                          $sampled(start_number) == 0 ? "after reset before any window start" :
+                          "after its last beat, before the next window start"));
+
+    // Check that every kept beat is credited back before a start write
+    a_lane_drained_at_start: assert property (@(posedge clock) disable iff (!reset_n || test)
+        start_write |-> beats_kept == credits_back)
+      else fail($sformatf("a_lane_drained_at_start: window start reaches lane %0d with %0d of its beats not credited back",
+                          k, $sampled(beats_kept) - $sampled(credits_back)));
+
+    // Check that a two-record step ends at most three words past the header's word. The
+    // loop register keeps the second record's flag while the loop stands still, and the
+    // position then holds.
+    logic [14:0] position_before = '0;
+    wire [10:0] pair_reach = position[14:4] - position_before[14:4];
+
+    a_decoder_pair_in_window: assert property (@(posedge clock) disable iff (!reset_n || test)
+        lane_pair_taken[k] |-> pair_reach <= 11'd3)
+      else fail($sformatf("a_decoder_pair_in_window: lane %0d took two records from word %0d to word %0d",
+                          k, $sampled(position_before[14:4]), $sampled(position[14:4])));
+
+    // Count two-record steps and their reach
+    always @(posedge clock) begin
+      if (reset_n && !test && lane_pair_taken[k] && position != position_before) begin
+        lane_pairs[k]++;
+        if (int'(pair_reach) > lane_farthest[k]) lane_farthest[k] = int'(pair_reach);
+      end
+      position_before <= position;
+    end
+  end
+
+  function automatic void lane_check_summary();
+    for (int k = 0; k < LANES; k++)
+      note($sformatf("lane %0d checks: %0d window starts, %0d beats kept, %0d two-record steps reaching up to %0d words",
+                     k, lane_starts[k], lane_kept[k], lane_pairs[k], lane_farthest[k]));
+  endfunction
+`endif
 
   // Scenario
   initial begin : scenario
