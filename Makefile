@@ -65,7 +65,7 @@ help:
 	@echo "  make LEVEL-cts LEVEL-route LEVEL-finish LEVEL-views LEVEL-congestion"
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
-	@echo "  make lint bench assertions early equiv check-floorplan signoff-bench mutant-proofs ci tools-check"
+	@echo "  make lint bench assertions assertion-faults early equiv check-floorplan signoff-bench mutant-proofs ci tools-check"
 	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes density"
 	@echo "  make views-check views-check-test         hand-off views read back as an integrator reads them"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
@@ -270,6 +270,14 @@ assertions-test:
 	@$(STEP) mancos_tse assertions_test tclsh scripts/assertion_report_test.tcl designs/mancos_tse.json \
 	    $(BUILD)/mancos_tse/assertions_test
 
+# Bench assertions on broken inputs: each job patches a scratch copy of
+# the sources, and its bench run must fail on the assertions that it names
+.PHONY: assertion-faults
+assertion-faults:
+	@$(STEP) mancos_tse assertion_faults tclsh scripts/assertion_faults.tcl tests/mutants/assertion_faults.json \
+	    tools/bench.tcl $(BUILD)/assertion_faults
+	@grep -h "^  \|^PASS\|^FAIL\|^assertion_faults: .* passed" $(BUILD)/mancos_tse/assertion_faults.log
+
 # Sign-off checks of the sources, the bench, its coverage and mutants,
 # both levels
 .PHONY: signoff-bench
@@ -341,7 +349,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test density-test
+	@scripts/ci.sh lint bench assertions assertions-test assertion-faults signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test density-test
 
 .PHONY: clean
 clean:
