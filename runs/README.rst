@@ -188,3 +188,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks and density clean
      - lane 56.5%, top 23.2%
+   * - 20
+     - both, bench assertions for the four mutant survivors, RTL runs only
+     - RTL simulation, 12 of 12 runs, with the sign-off's mutant check and gate-level bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
