@@ -147,15 +147,24 @@ proc write_fill_rules {file} {
             set sizes $::top_metal_fill_sizes
             set space $::top_metal_fill_space
             set keep $::top_metal_fill_keep
+            set shapes {}
+            foreach size $sizes {
+                lappend shapes [list $size $size]
+            }
         } else {
-            set sizes $::metal_fill_sizes
+            set shapes $::metal_fill_shapes
             set space $::metal_fill_space
             set keep $::metal_fill_space
         }
         set outline [expr {$keep + $::fill_edge_space}]
-        set size_list [join $sizes ", "]
+        set widths {}
+        set heights {}
+        foreach shape $shapes {
+            lappend widths [lindex $shape 0]
+            lappend heights [lindex $shape 1]
+        }
         lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": %s, "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
-            $layer $::fill_layer_numbers($layer) $layer $outline $size_list $size_list $space $keep]
+            $layer $::fill_layer_numbers($layer) $layer $outline [join $widths ", "] [join $heights ", "] $space $keep]
     }
     set channel [open $file w]
     puts $channel "{\"layers\": {[join $entries {, }]}}"
