@@ -135,12 +135,16 @@ set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
 # away on their own layer and fill_spare_adjacent um on the layers next
-# to it. Sparing the paths within 1.0 ns by 1.5 um on all three layers
-# left the lane's Metal2 and Metal3 at 33.4% and 32.3% (run 14), and the
-# estimate with neighbours met setup with the smaller guard too.
-set fill_guard 0.5
-set fill_spare 1.5
-set fill_spare_adjacent 0.5
+# to it. With fill along the slots between wires, the fill on the layers
+# next to a critical wire costs it most: sparing none there took 0.31 ns
+# from the path of the reader's fill_half_free to the fill writer's
+# address. Paths within 0.4 ns, 1.0 um and
+# 0.3 um left Metal3 at 37.8% and the estimate with neighbours at
+# +0.118 ns on run 19's routed lane, against 37.2% and +0.129 ns with the
+# earlier 0.5 ns, 1.5 um and 0.5 um.
+set fill_guard 0.4
+set fill_spare 1.0
+set fill_spare_adjacent 0.3
 
 # Global routing
 # Metal2 carries most pin access and Metal3 the cells' long wires, so
