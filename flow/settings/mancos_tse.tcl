@@ -131,9 +131,16 @@ set antenna_outputs {}
 
 # Repair on the routed layout with switching neighbours counted
 # As in the lane, the last repair times coupled wires by the router's
-# full model, with 0.08 ns of hold in hand.
+# full model, with 0.08 ns of hold in hand. The merge's long output nets
+# came out of routing at -1.90 ns on lanes with fill along the slots, and
+# the stock rounds changed nothing, so the top's repair takes its extra
+# rounds and a round for any gain. It aims 0.15 ns over the target, and
+# the top then ended at +0.131 ns after the fill, against +0.066 ns
+# without that margin.
 set repair_coupling 2
 set coupled_hold_margin 0.08
+set coupled_setup_margin 0.15
+set coupled_repair_effort high
 
 # Modes that the repair after routing times beside func
 # In shift mode pclk's registers and the search clocks' share scan_clk,

@@ -120,6 +120,8 @@ set antenna_outputs {fill_out_*}
 # serves where the flow keeps 0.10 without them.
 set repair_coupling 2
 set coupled_hold_margin 0.08
+set coupled_setup_margin 0.0
+set coupled_repair_effort normal
 
 # Modes that the repair after routing times beside func
 # None here. The lane's shift paths are the ones that func mode already
