@@ -189,10 +189,25 @@ proc finish_path {current level} {
     # Find where the data path begins
     set first -1
     set input_delay ""
+    set hidden_reference 0
     if {[string match "*input port*" [dict get $current start_text]]} {
         set first [lsearch -index 3 -exact $rows "input external delay"]
         if {$first >= 0} {
             set input_delay [lindex $rows $first 0]
+        } else {
+            # Some input paths print the reference clock only up to a clock gate and
+            # then the first cell of the data path, with no port or delay row. The
+            # data path then begins where the arrival jumps past a row's own delay.
+            for {set index 1} {$index < [llength $rows]} {incr index} {
+                lassign [lindex $rows $index] delay time
+                set before [lindex $rows [expr {$index - 1}] 1]
+                if {$delay ne "" && $time - $delay - $before > 0.0015} {
+                    set first [expr {$index - 1}]
+                    set input_delay [format %.4f [expr {$time - $delay - $before}]]
+                    set hidden_reference 1
+                    break
+                }
+            }
         }
     } else {
         set index 0
@@ -211,7 +226,7 @@ proc finish_path {current level} {
     # Measure the launch and capture clock arrivals from their edges
     set launch ""
     set edge_row [lsearch -index 3 -regexp $rows {^clock \S+ \((rise|fall) edge\)$}]
-    if {$edge_row >= 0 && $edge_row < $first} {
+    if {$edge_row >= 0 && $edge_row < $first && !$hidden_reference} {
         set reference [expr {$input_delay eq "" ? $first : $first - 1}]
         set launch [expr {[lindex $rows $reference 1] - [lindex $rows $edge_row 1]}]
     }
@@ -288,6 +303,7 @@ proc finish_path {current level} {
     dict set current check_row $check_row
     dict set current bound $bound
     dict set current input_delay $input_delay
+    dict set current hidden_reference $hidden_reference
     dict set current launch $launch
     dict set current capture $capture
     dict set current stages $stages
@@ -305,7 +321,9 @@ proc describe {path} {
         [dict get $path check] [dict get $path group] [dict get $path type] \
         [dict get $path start] [dict get $path end_pin]]
     set facts [list "units [join [dict get $path units] {, }]" "[llength [dict get $path stages]] stages"]
-    if {[dict get $path input_delay] ne ""} {
+    if {[dict get $path hidden_reference]} {
+        lappend facts "input external delay and unprinted reference clock [dict get $path input_delay]"
+    } elseif {[dict get $path input_delay] ne ""} {
         lappend facts "input external delay [dict get $path input_delay]"
     }
     if {[dict get $path bound] ne ""} {
