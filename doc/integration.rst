@@ -4,7 +4,7 @@ Mancos-TSE integration notes
 Mancos-TSE is delivered as one hardened block, ``mancos_tse``, which holds four copies of
 the hardened lane ``tse_lane``. You place it as a black box from its abstract and time it
 from its Liberty views. The ports and registers are specified in ``doc/interface.rst`` and
-the design in ``doc/plan.rst``. Figures here come from the release run, run 19 in ``runs/``, unless a row names
+the design in ``doc/plan.rst``. Figures here come from the release run, run 22 in ``runs/``, unless a row names
 another run.
 
 Hand-off files
@@ -43,7 +43,7 @@ The lane's LEF, Liberty views and GDS are read by the top's sign-off. The top's 
 its three Liberty views are read only by ``make views-check``, which reads each level's
 abstract and each corner's timing view as you would, compares them with the routed
 netlist, the die and the hand-off constraints, and times the level as a black box. Both
-levels passed it on the release run's views (run 19, and on run 14's before). The Liberty area is the sum of the block's cells and
+levels passed it on the release run's views (run 22, and on runs 14 and 19 before). The Liberty area is the sum of the block's cells and
 macros, 95.2% of the outline, so take the block's area from the LEF. ``apb_penable`` and
 ``apb_paddr[1:0]`` drive nothing inside the block and have no timing arcs. Nor have
 ``scan_en`` and ``test_mode``, which the functional constraints hold at 0.
@@ -94,13 +94,13 @@ measured flat:
      - clk_fill (ns)
      - clk_seq (ns)
    * - slow
-     - 3.122
-     - 3.105
-     - 3.033
+     - 3.131
+     - 2.996
+     - 3.005
    * - fast
-     - 1.402
-     - 1.338
-     - 1.293
+     - 1.351
+     - 1.301
+     - 1.282
 
 The specification allows 5.1 ns. Balance the trace DRAM controller and the host DMA block,
 which share the clk_srch root, to these figures, because both ports are timed from the
@@ -193,9 +193,9 @@ Power
 -----
 
 The testbench's sustained workload draws 163.2 mW at the typical corner, the four lanes
-included. With both supplies fed at every TopMetal2 strap, the static drop is 0.327% of
+included. With both supplies fed at every TopMetal2 strap, the static drop is 0.292% of
 the supply in the top and 0.067% in each lane. The specification allows 3% per rail in
-all, so the chip's grid up to the block's straps may take the remaining 2.60%. The block's
+all, so the chip's grid up to the block's straps may take the remaining 2.64%. The block's
 figures take each strap as held at the supply over its whole length. A strap fed only at
 its ends adds a drop of its own, which the chip's analysis must include.
 
@@ -211,19 +211,20 @@ checks, and passed.
 
 The supply grids' current on the workload, from the sign-off's drop analysis, stays within
 the technology LEF's DC limits, taking each wire at the narrowest width that the layout
-draws on its layer and each via as one cut. The highest share is 46.6% of that bound, on
-the stacked vias from Metal1 to Metal5 beside a clk_fill buffer in the fill column.
+draws on its layer and each via as one cut. The highest share is 41.4% of that bound, on
+the via from Metal4 to Metal5 in the stack beside a clk_fill buffer in the fill column.
 
 The block carries its own fill. Decap cells fill the free row space wherever the router's
 Metal1 leaves room, and fill shapes cover Metal2 to TopMetal2 wherever they keep their
 spacing, except beside the wires of the paths nearest their setup limit. The top's
 sign-off runs the kit's density rules on the whole layout, and every layer meets its
-global and window limits with at least 2 points to spare (lowest Activ at 37.7%, run 19).
+global and window limits with at least 2 points to spare (lowest Activ at 37.7%, run 22).
+The lane's own layout does too (lowest Metal3 at 37.8%).
 The chip's own fill step must therefore leave the block's area alone.
 
 Crosstalk is not part of the sign-off. The router's estimate of it, which counts the
 coupling to a neighbour switching in the same window twice for late edges, passes in both
-modes at both corners at both levels after fill (``make crosstalk``, run 19). The lanes'
+modes at both corners at both levels after fill (``make crosstalk``, run 22). The lanes'
 timing views can't tell which lane pins switch together, so at the top every neighbour of
 a lane pin counts as switching.
 

@@ -1207,7 +1207,7 @@ lanes' fill then can't move a layer out of its window, and the top's Metal3 at 1
    * - Metal2 to Metal5
      - 35 to 60
      - 37 to 58
-     - wires, supply straps and metal fill of 1 to 5 um
+     - wires, supply straps and metal fill of 1 to 5 um, long side along the layer
    * - TopMetal1, TopMetal2
      - 25 to 70
      - 27 to 68
@@ -1217,72 +1217,95 @@ Activ and Metal1 come from the rows, because fill shapes on Metal1 can't see the
 inner metal. Decap cells go in before detailed routing, one in four taken out again so that
 the repair after routing finds gaps, and after the repair every gap that no routed Metal1
 shape or Metal1 via pad comes within 0.5 um of gets a decap cell again. Fill cells close
-the rest. The metal fill stays 1.5 um from the wires of paths near their setup limit, on
-their own layer, and 0.5 um (lane) or 1.5 um (top) on the layers next to it, because fill
-beside a wire adds load that the estimate with switching neighbours reads as delay. The
-lane spares the paths within 0.5 ns of setup, the top those within 0.6 ns.
+the rest.
 
-The lane alone can't reach the aim on Metal2 and Metal3 with the router's fill. Its
-Metal3 wires cover 23% of the lane and leave gaps narrower than a fill shape with its
-spacing, and with no wire spared at all the fill reached 35.6%. ``make density`` runs the
-kit's deck on both layouts and judges every layer against the aim (the lane's TopMetal2
-aside), so it fails on the lane's Metal2 and Metal3, which stand listed as open.
+Most room for metal fill lies in slots 1 to 2 um wide between wires, so the fill shapes
+are rectangles with the long side along the layer, 1 to 5 um long and 1 um wide or more in
+steps of 0.1 um, tried from the largest area down. The fill keeps away from the wires of
+paths near their setup limit, because fill beside a wire adds load that the estimate with
+switching neighbours reads as delay. The lane spares the paths within 0.4 ns of setup by
+1.0 um on their own layer and 0.3 um on the layers next to it, the top those within 0.6 ns
+by 1.5 um on all three. Fill on the layers next to a critical wire costs it the most time,
+and the lane's Metal3 needs the room beside its other wires: squares alone and the earlier
+sparing left it at 34.7%. ``make density`` runs the kit's deck on both layouts and judges
+every layer against the aim, the lane's TopMetal2 aside.
 
-The kit's deck gave these densities (%) before the change (run 14) and in the release run
-(run 19). Run 17 in ``runs/`` has the trials between them.
+The kit's deck gave these densities (%) in run 14, in run 19 with squares of fill, and in
+run 22 with the fill along the slots. Runs 17 and 21 in ``runs/`` have the trials between
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 14 14 14 14 14 14
 
    * - Layer
      - Lane, run 14
      - Lane, run 19
+     - Lane, run 22
      - Top, run 14
      - Top, run 19
+     - Top, run 22
    * - Activ
      - 37.14
      - 37.93
+     - 37.93
      - 36.54
+     - 37.72
      - 37.72
    * - GatPoly
      - 21.97
      - 22.51
+     - 22.51
      - 23.13
      - 23.92
+     - 23.95
    * - Metal1
      - 37.55
      - 39.01
+     - 39.01
      - 36.85
      - 39.04
+     - 39.05
    * - Metal2
      - 33.41
      - 36.47
+     - 40.04
      - 38.56
      - 40.91
+     - 44.31
    * - Metal3
      - 32.26
      - 34.72
+     - 37.83
      - 36.02
      - 38.00
+     - 41.19
    * - Metal4
      - 36.31
      - 40.99
+     - 44.56
      - 40.86
      - 44.49
+     - 47.93
    * - Metal5
      - 40.27
      - 43.44
+     - 50.73
      - 42.25
      - 44.76
+     - 51.25
    * - TopMetal1
      - 44.17
      - 47.79
+     - 48.77
      - 42.78
      - 45.67
+     - 46.45
    * - TopMetal2
-     - none, owned by the top
-     - none, owned by the top
+     - owned by the top
+     - owned by the top
+     - owned by the top
+     - 39.75
      - 39.75
      - 39.75
 

@@ -1,9 +1,29 @@
-Mancos-TSE release 1.0
+Mancos-TSE release 1.1
 ======================
 
-Release 1.0 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
+Release 1.1 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
 with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It is commit
-``f2cb608`` and was signed off by run 19 in ``runs/``.
+the commit that run 22's release runs checked out and was signed off by run 22 in ``runs/``.
+
+Release 1.0 (commit ``f2cb608``, run 19) had the same RTL, constraints and floorplan. Release
+1.1 changes the metal fill and the repair after routing:
+
+* Fill shapes are rectangles along each layer's direction, in widths of 0.1 um steps, so
+  that the slots between wires take fill. The lane's own Metal2 and Metal3 rise from 36.5%
+  and 34.7% to 40.0% and 37.8%, and every layer of both layouts stands 2 points or more
+  inside the kit's density window.
+* The lane keeps fill 1.0 um from the wires of paths within 0.4 ns of setup on their own
+  layer and 0.3 um on the layers next to them (was 1.5 um and 0.5 um for paths within
+  0.5 ns).
+* The top's repair after routing takes more rounds and aims 0.15 ns over the target. The
+  lane's views changed with its fill, and the top's merge nets came out of routing 1.9 ns
+  late with switching neighbours counted, which the earlier repair left (run 21).
+* The bench has four lane checks that state the invariants of the four surviving mutants,
+  in its RTL runs only (run 20).
+
+The lane's sign-off timing is unchanged. The top's worst setup at the slow corner fell from
++0.854 to +0.645 ns, and the estimate with switching neighbours rose from +0.131 to
++0.182 ns at the top and fell from +0.182 to +0.118 ns in the lane.
 
 Contents
 --------
@@ -40,7 +60,7 @@ in a chip).
 Sign-off
 --------
 
-Run 19 cloned commit ``aadf91c`` beside the project's checkout, so that the locked limits
+Run 22 cloned commit ``dba35c8`` beside the project's checkout, so that the locked limits
 were compared, into an empty build folder, and ran ``make signoff SIGNOFF_ARGS=--record``
 (55 minutes)::
 
@@ -48,20 +68,14 @@ were compared, into an empty build folder, and ran ``make signoff SIGNOFF_ARGS=-
    SIGNOFF PASS mancos_tse: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 ``record`` wrote ``runs/signoff.csv`` in that run. ``signoff run --release`` then ran on
-each level, one after the other, on the same build and judged the record against it::
+each level of the release commit, one after the other, on the same build and judged the
+record against it::
 
-   SIGNOFF PASS tse_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS mancos_tse: 31 passed; not applicable: frozen, rebuilt, faults
+   (signoff run --release on the release commit; its verdicts follow in the next commit)
 
-The lane's release run took 9 minutes 33 seconds and the top's 26 minutes 2 seconds. Each
-was run with its own ``--out`` folder, the top's after the lane's had ended.
-
-The release commit differs from ``aadf91c`` in documents and in the supply current density
-check, which failed in run 19 under its assumption that every wire has the layer's
-minimum width. Taken at the rails' drawn width of 0.44 um, the worst Metal1 segment (0.184
-mA, beside a clk_fill buffer in the fill column) is at 41.8% of its limit. The check now
-reads the drawn widths from the layout, and passed on run 19's layout. No layout input
-changed.
+The times of the two runs are in run 22. Each was run with its own ``--out`` folder, the top's after the lane's had
+ended. The release commit differs from ``dba35c8`` in documents, run records and the list
+of open items. No layout input changed.
 
 How the views were checked
 --------------------------
@@ -71,7 +85,7 @@ the lane's routed netlist and parasitics. ``make views-check`` reads each level'
 LEF into the router and each Liberty view into the timer in a session of its own, links a
 one-instance netlist of the level and times it, and compares pins, outline, clocks and
 arcs with the routed netlist, the DEF and the mode constraints. It passed at both levels
-(28 of 28 checks each) in run 19, and its self-test saw it fail on four broken copies. The
+(28 of 28 checks each) in run 22, and its self-test saw it fail on four broken copies. The
 SPEF and GDS files are checked only for presence by it.
 
 Known limits
@@ -79,16 +93,15 @@ Known limits
 
 * Crosstalk is judged by the router's estimate with switching neighbours only, which the
   sign-off leaves out. It passes in both modes at both corners at both levels (worst setup
-  +0.131 ns at the top, worst hold +0.025 ns in the lane's shift mode).
-* The lane's own Metal2 and Metal3 densities (36.5% and 34.7%) are less than 2 points inside
-  the kit's window, and ``make density`` fails on them. The die meets every window by 2
-  points or more at the top, where the kit's density rules are judged.
+  +0.118 ns in the lane, worst hold +0.023 ns in the lane's shift mode).
 * Whether the sign-off's extraction reads the fill shapes of the layout was not checked.
   The flow's extraction and the crosstalk estimate include them.
-* The engine holds 178,036 placed cells, 2.2 times the requirements' estimate of about
+* The engine holds 176,887 placed cells, 2.2 times the requirements' estimate of about
   79,000, with PREDICATES at 6. ``doc/plan.rst`` gives the corrected plan by unit.
-* Four mutants that the bench does not catch stand on an argument, with the equivalence
-  checker's proof undecided: top 0 and 25, top control 99 and lane control 97 (run 18). Lane
-  28 and controls 92 and 104 are proved to change no output in functional mode.
+* Four mutants that the sign-off's mutant check leaves alive stand on an argument, with the
+  equivalence checker's proof undecided: top 0 and 25, top control 99 and lane control 97
+  (run 18). Bench assertions state each invariant and catch top 0, in the RTL runs of the
+  bench only (run 20). Lane 28 and controls 92 and 104 are proved to change no output in
+  functional mode.
 * The lane's timing views are the only view of the lanes in the top's sign-off, so a
   neighbour of a lane pin counts as switching in the crosstalk estimate at the top.

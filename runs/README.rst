@@ -197,3 +197,22 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - n/a
      - n/a
      - n/a
+   * - 21
+     - both, fill along the slots between wires, lane spares less, top repair after routing
+       at higher effort; trials on run 19's routed lane
+     - GDS of both levels, density deck, crosstalk estimate
+     - +0.118 lane, +0.182 top (neighbours counted)
+     - 0
+     - +0.023 lane, +0.084 top (neighbours counted)
+     - none
+     - lane and top density 2 points inside every window
+     - lane 56.5%, top 22.7%
+   * - 22
+     - both, release 1.1 from a clean clone; ``make signoff --record``, ``--release``
+     - GDS, SIGNOFF PASS at both levels with lock and goals
+     - +0.712 lane, +0.645 top, +0.725 flat
+     - 0
+     - +0.108 lane, +0.100 top, +0.081 flat
+     - none
+     - 0, decks and density clean
+     - lane 56.5%, top 22.7%

@@ -2,19 +2,19 @@ name,figure,value
 mancos_tse,bench_scan_bytes_per_kcycle,32000
 mancos_tse,bench_steady_end_ns,47533
 mancos_tse,bench_steady_start_ns,13413
-mancos_tse,cell_area_um2,425959
+mancos_tse,cell_area_um2,416040
 mancos_tse,core_area_um2,9.34019e+06
 mancos_tse,die_area_um2,9.39537e+06
 mancos_tse,excepted_endpoints,626
 mancos_tse,exceptions,11
-mancos_tse,hold_slack_ns,0.120474
+mancos_tse,hold_slack_ns,0.09982
 mancos_tse,max_delays_ns,8.333
 mancos_tse,period_ns,8.333
-mancos_tse,power_mw,163.247
-mancos_tse,setup_slack_ns,0.854214
+mancos_tse,power_mw,163.195
+mancos_tse,setup_slack_ns,0.644776
 mancos_tse,synth_cells,11414
 mancos_tse,timed_endpoints,21935
-mancos_tse,wire_length_um,2.00585e+06
+mancos_tse,wire_length_um,2.00996e+06
 tse_lane,bench_scan_bytes_per_kcycle,32000
 tse_lane,bench_steady_end_ns,47533
 tse_lane,bench_steady_start_ns,13413
