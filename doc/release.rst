@@ -3,7 +3,7 @@ Mancos-TSE release 1.1
 
 Release 1.1 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
 with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It is commit
-the commit that run 22's release runs checked out and was signed off by run 22 in ``runs/``.
+``dbdc767`` and was signed off by runs 22 and 23 in ``runs/``.
 
 Release 1.0 (commit ``f2cb608``, run 19) had the same RTL, constraints and floorplan. Release
 1.1 changes the metal fill and the repair after routing:
@@ -71,9 +71,16 @@ were compared, into an empty build folder, and ran ``make signoff SIGNOFF_ARGS=-
 each level of the release commit, one after the other, on the same build and judged the
 record against it::
 
-   (signoff run --release on the release commit; its verdicts follow in the next commit)
+   (run 22's release runs were cut off by a machine stop; run 23 below took their place)
 
-The times of the two runs are in run 22. Each was run with its own ``--out`` folder, the top's after the lane's had
+Run 23 rebuilt both levels from an empty build folder in a clean clone of ``dbdc767``
+(``make signoff``, 64 minutes 32 seconds on eight threads; the record check judged the
+record and passed), then ran ``signoff run --release`` at each level::
+
+   SIGNOFF PASS tse_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mancos_tse: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's release run took 11 minutes 52 seconds and the top's 25 minutes 20 seconds. Each was run with its own ``--out`` folder, the top's after the lane's had
 ended. The release commit differs from ``dba35c8`` in documents, run records and the list
 of open items. No layout input changed.
 

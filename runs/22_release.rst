@@ -28,7 +28,8 @@ The lock check compared the locked limits, and the goals judged the outline at b
 With ``--record`` the record check writes ``runs/signoff.csv`` instead of judging it; the
 release runs on the release commit judged it::
 
-   (signoff run --release on the release commit; its verdicts follow in the next commit)
+   (these runs were cut off by a machine stop before their verdicts were read; run 23 ran
+   them again on the release commit ``dbdc767``)
 
 Project checks
 --------------

@@ -216,3 +216,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks and density clean
      - lane 56.5%, top 22.7%
+   * - 23
+     - both, release commit ``dbdc767`` rebuilt on a new machine; ``make signoff``, ``--release``
+     - GDS, SIGNOFF PASS at both levels with the record judged, and with ``--release``
+     - +0.712 lane, +0.645 top, +0.725 flat
+     - 0
+     - +0.108 lane, +0.100 top, +0.081 flat
+     - none
+     - 0, decks and density clean
+     - lane 56.5%, top 22.7%
