@@ -143,3 +143,255 @@ Second review
      - serious
      - Three entries per lane, covering a loop of 12.
      - ``+test=workload`` FIGURE: 32,000 (run 4).
+
+Release 1.2: interrupt by functional ECO
+----------------------------------------
+
+The specification of the interrupt and the ECO plan were reviewed before the RTL patch by
+working cases through them against release 1.1's APB slave, configuration bus,
+synchronizers, reset synchronizers, constraints and layout settings. No bench run or layout
+run of the ECO exists yet, so no cover below has run.
+
+Every edge count below rests on one fact of release 1.1's functional constraints. Each path
+between pclk and the search clocks is bounded at 8.333 ns, and that bound plus a first
+stage's setup time is less than one pclk period. A pclk edge can therefore fall between the
+launching edge and the arrival, or inside the setup window, but never both, so a level
+launched at a clk_srch edge reaches a pclk pin register at the third or fourth pclk edge
+after that edge.
+
+The following cases were counted in full through the RTL: each cause with its enable on and
+off, an enable written while its bit is set, a clear by 1 and a write of 0, a cause and a
+clear on one bit at one edge, writes to both registers while busy (against the decode and
+refusal logic of the configuration bus), ``START`` with bits set, ``STATUS.DONE`` and
+``LANE_ERROR`` already 1, ``rst_n`` asserted at several phases against pclk, ``presetn``
+asserted and released while ``irq`` is high, an access to ``IRQ_STATUS`` in the first cycle
+after each reset, the bound from a cause to ``irq``, the bound from a clearing write's
+``apb_pready`` to ``irq`` low, and the read that follows a clearing write. The scan shift
+case, the leaf buffers, scan insertion, the pin, the fill and the repair were read against
+the plan's layout settings and release 1.1's run records, not run.
+
+The cause bound (third or fourth pclk edge after C+1, 88.3 ns), the write's ``apb_pready``
+at the third or fourth pclk edge after W, the ``rst_n`` bound (third or fourth pclk edge
+after T), the ``presetn`` release (fifth or sixth pclk edge) and the rules for ``START``,
+writes while busy, a write of 0 and a cause meeting a clear are right as written. The read
+after a clearing write is right and conservative, because its ``apb_pready`` comes at least
+six pclk edges after R. The write ends at R+1, the read's setup phase starts the launch at
+R+2, the acknowledge falls at the third or fourth clk_srch edge after R and is seen low at
+R+2 at the earliest, the request rises at R+3, the search side takes it at its third
+clk_srch edge after that, and ``apb_pready`` follows at the third pclk edge, which is R+6.
+
+Findings on the specification and the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - I1
+     - The handler writes its 1s and returns at once. ``irq`` may fall one pclk edge after
+       the write's ``apb_pready`` (row I2), which is the edge at which the master sees the
+       write end, and a bridge that posts writes ends it earlier still. A level-sensitive
+       controller then enters the handler again and reads 0.
+     - minor
+     - Specification, "Firmware's handler": the handler reads ``IRQ_STATUS`` after its
+       clearing write and returns only when that read has completed, since the read
+       completes after ``irq`` has fallen. Remove "so the handler may return as soon as its
+       write completes".
+     - Bench run ``irq_handler`` (to be written). It runs the handler of the specification
+       and asserts that ``irq`` is low at the edge that ends the read after the clear. Not
+       run.
+   * - I2
+     - Clearing write taken at W, its ``apb_pready`` at R. The specification says ``irq``
+       is low at the latest by R+2. The acknowledge leaves clk_srch at W and the level at
+       W+1, 8.3 ns apart. Both paths are bounded at 8.333 ns, so their arrivals are less
+       than 16.7 ns apart, at most one pclk edge separates their captures, and each then
+       takes two more edges. ``irq`` falls at R or R+1.
+     - note
+     - Specification, "Path to the pin": ``irq`` falls at edge R or R+1, so it is low after
+       R+1 at the latest. "Firmware's handler": "within one pclk cycle after its
+       ``apb_pready``". The bound stays safe as written, but the bench must check the exact
+       one.
+     - Bench run ``irq_clear_bound`` (to be written). Clearing writes at every pclk phase
+       against clk_srch, asserting that ``irq`` falls at R or R+1, on RTL and netlist. Not
+       run.
+   * - I3
+     - The plan says that in func the crossing of ``irq_level`` is not timed. Release 1.1's
+       functional constraints bound every path from the search clocks to pclk at 8.333 ns,
+       and every interrupt bound of the specification depends on that bound.
+     - minor
+     - Plan, "Crossing and constraints": the path from ``u_cfg_bus.irq_level`` to the first
+       stage is bounded at 8.333 ns by release 1.1's maximum delay between the clocks, the
+       ECO places both ends to meet it, and the interrupt bounds rest on it.
+     - ECO sign-off timing in func, with the slack of this path quoted in the run record.
+       Not run.
+   * - I4
+     - ``rst_n`` and ``presetn`` assertion reach the level and the pin register through
+       clear-to-output arcs of the reset synchronizers and the reset tree. These are not
+       clocked paths, so no sign-off slack confirms the "third or fourth edge after T" or
+       "low at once" figures.
+     - note
+     - Run record of the ECO: report the delay from ``rst_n`` to the first stage's input
+       and from ``presetn`` to ``irq`` on the routed ECO. The first must stay below one pclk
+       period less the first stage's setup time.
+     - Path reports on the ECO's routed top, and bench run ``irq_reset_phase`` (row E5).
+       Not run.
+   * - I5
+     - ``tse_sync`` has no clear, on purpose, so that the handshake's synchronizers follow
+       their lines through a reset. The specification and plan take ``u_sync_irq`` from
+       that wrapper with a clear by ``presetn``. Adding a clear to ``tse_sync`` would
+       change ``u_sync_req``, ``u_sync_ack`` and ``u_sync_ready`` too.
+     - minor
+     - RTL patch: a second synchronizer module with an asynchronous clear, in
+       ``tse_sync.v`` so that the design's file list holds, used only by ``u_sync_irq``.
+       Plan: "a two-stage synchronizer wrapper with an asynchronous clear".
+     - Equivalence of the ECO's netlist (row I11) and bench run ``irq_presetn`` (to be
+       written, ``presetn`` pulsed while ``irq`` is high, return at the fifth or sixth
+       edge). Not run.
+   * - I6
+     - Under the plan the old next state of ``err`` stays, so ``refuse`` stays 1 for words
+       9 and 10 (not known words) and ``do_write`` stays 0 for them. A patch that only masks
+       the error response answers writes to both registers with OKAY and changes nothing.
+     - minor
+     - RTL patch: the write term of the new registers is ``access && req_write`` and the
+       word decode, not ``do_write``, and neither word joins ``is_config``. ``irq_level``
+       is registered from the outputs of the two registers, so that it changes at C+1 and
+       W+1 as the specification counts.
+     - Bench run ``irq_regs`` (to be written). Both registers written and read idle and
+       busy, bits [31:5], a write of 0, no PSLVERR, the window runs on, ``irq`` checked at
+       the counted edges. Not run.
+   * - I7
+     - The plan takes the error set terms from the next state of ``lane_error_q``, which is
+       the lanes' ``stat_error`` ports. The lane port budgets assume one wire with its
+       buffers between the lane and the top's register, and the set term puts gates on that
+       path.
+     - minor
+     - RTL patch: set ``ERROR_IRQ`` from ``lane_error_q`` and a one-cycle copy of it (four
+       flops more). Specification: bit 1+k sets at the clk_srch edge after the one at which
+       ``LANE_ERROR`` bit k goes from 0 to 1, and ``irq`` rises at the third or fourth pclk
+       edge after C+2, at most two clk_srch cycles and four pclk cycles after C (96.7 ns).
+       Plan: 18 flops, 15 on clk_srch.
+     - Flat timing of the four ``stat_error`` paths on the ECO, and bench run
+       ``irq_causes`` (to be written, each cause alone with its enable on and off, set edge
+       and ``irq`` edges checked). Not run.
+   * - I8
+     - A handler that writes ``START`` before its 1s can clear the next window's cause. A
+       window with ``LANE_EN`` 0 finishes about 16 clk_srch cycles after ``START`` (130 ns),
+       while the next write is taken about 120 ns or more after the ``START`` write, so its
+       ``DONE_IRQ`` can be set and then cleared by the late write.
+     - minor
+     - Specification, "Firmware's handler": write the 1s before acting on the causes, and
+       before any new ``START``. A cause after the clear sets its bit again.
+     - Bench run ``irq_handler`` (row I1) with back-to-back windows, one with ``LANE_EN``
+       0, counting every ``DONE_IRQ``. Not run.
+   * - I9
+     - The plan puts the clk_srch flops on "chains 16 to 19", but chain 19 is the pclk
+       chain, and a chain must not cross clocks. Inserting after the nearest flop can also
+       leave the first stage of ``u_sync_irq`` at the end of chain 19.
+     - minor
+     - Plan, "Scan": the clk_srch flops join chains 16 to 18. The three pclk flops
+       join chain 19 as one run (first stage, second stage, pin register) between two
+       existing flops, never at the chain's end.
+     - Chain report of the ECO and the scan shift simulation through chain 19. Not run.
+   * - I10
+     - A new leaf buffer gives its parent clock net a new pin, so the net is rerouted and
+       every existing sink on it shifts in arrival. The plan says the tree's wires stay and
+       repairs only new and touched nets. The reset nets and the data nets that gain loads
+       (``req_addr``, ``req_wdata``, ``done``, ``lane_error_q``) face the same fanout limit
+       of 8, which the plan handles only for clocks and scan enable.
+     - minor
+     - Plan, "Clock" and "Routing, repair and fill": name the parent clock nets that take a
+       leaf buffer as rerouted, time the whole top in both modes at both corners and repair
+       every failing endpoint, and run the fanout and load repair on every net with a new
+       load, reset nets included.
+     - Insertion and skew script on the ECO's top, ECO sign-off timing in both modes, and
+       the electrical check. Not run.
+   * - I11
+     - The plan's checks do not include the equivalence of the ECO's netlist with the
+       patched RTL, although the build already synthesizes the patched RTL for it. Bench
+       cases on the netlist cover only the cases written.
+     - minor
+     - Plan, "Release 1.2 ECO": the ECO's final netlist is checked for equivalence against
+       the patched RTL's synthesis in func, and the result goes in the run record.
+     - Equivalence run on the ECO's netlist. Not run.
+   * - I12
+     - The north pins alternate between Metal4 and Metal2, so "the layer of its neighbours"
+       names two layers. The output buffer is placed by the pclk leaf, not at the pin like
+       release 1.1's port buffers. The top's Metal1 density comes from decap cells, so rows
+       refilled with plain fillers lose Metal1 and decoupling around the new cells.
+     - note
+     - Plan, "Placement": name the pin's layer and the two APB pins it sits between (the
+       APB pins are about 9 um apart, so tracks are free), place the output buffer at the
+       pin, and refill the opened rows with decap cells first, as in release 1.1.
+     - Views check and pin report of the ECO, the density check on Metal1 windows, and IR
+       on the ECO. Not run.
+   * - I13
+     - In scan shift the pin register is on chain 19, so ``irq`` toggles with the shift
+       data while ``test_mode`` and ``scan_en`` are high.
+     - note
+     - Specification, scan shift row: ``irq`` follows the chain while shifting, so the
+       chip's interrupt controller must ignore it while ``test_mode`` is high.
+     - Scan shift simulation of the ECO's netlist. Not run.
+
+Findings already known on the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - 479 of 541 clock leaf nets of release 1.1's top already drive 8 sinks, the kit's
+       fanout limit, and 39 of the 40 leaves of the configuration bus are full, so a new
+       clk_srch flop on one of them fails the electrical check.
+     - serious
+     - New leaf buffers of the tree's own size on parent nets with room, one for every
+       eight new flops, and the pclk flops on a pclk leaf with room inside the APB pin
+       span. The leaf buffers are listed under ``except`` (now in the plan, with row I10).
+     - The sign-off's electrical and clock checks on the ECO, and the insertion and skew
+       script on the ECO's top. Not run.
+   * - E2
+     - In scan shift pclk and clk_srch both carry scan_clk, and the new registers read
+       ``req_addr`` and ``req_wdata``. Release 1.1 met these hold paths only by its repair
+       after routing in both modes, with delay cells on branches that the new loads do not
+       share, and the ECO had no repair.
+     - serious
+     - The ECO repairs timing in func and scan_shift at the slow and fast corners with the
+       top's hold margin after routing, and ``cells_added`` is set from a trial that
+       includes the repair buffers (now in the plan).
+     - ECO sign-off timing in scan_shift at the fast corner, and the ECO's goals. Not run.
+   * - E3
+     - Release 1.1's functional constraints set output delays by named group, so ``irq``
+       would be an unconstrained output with no output buffer.
+     - serious
+     - ``eco/irq/mancos_tse.func.sdc`` puts ``irq`` in the APB output group, 10 ns maximum
+       and 0 ns minimum from pclk's mean arrival, read by the ECO's func mode and the
+       hand-off constraints, and the pin gets an output buffer (the addition is written,
+       the buffer is in the plan).
+     - The ECO's constrained, sdc and electrical checks, and the views check on its hand-off
+       constraints. Not run.
+   * - E4
+     - The patch changes the next state of ``rdata`` and ``err``, so existing gates are
+       removed or resized and the ``[frozen]`` placement check fails on them.
+     - minor
+     - Those cells are listed under ``except`` by name with their reasons, with goals on
+       ``cells_removed`` and ``cells_resized`` (now in the plan).
+     - The frozen check of the ECO and its figures. Not run.
+   * - E5
+     - The cleared level can reach the first stage inside its setup window, so ``irq``
+       falls at the third or fourth pclk edge after ``rst_n`` asserts, past a three-edge
+       bound. The count was redone here and holds with the 8.333 ns bound (row I4).
+     - minor
+     - The fourth pclk edge after ``rst_n`` asserts, and one more pclk cycle in the other
+       bounds (now in the specification).
+     - Bench run ``irq_reset_phase`` (to be written), ``rst_n`` asserted at several phases
+       against pclk while ``irq`` is high, on RTL and netlist. Not run.

@@ -433,6 +433,168 @@ handshake has seen its request line low.
 ``presetn`` alone resets the APB side. The search domain keeps its registers and any window
 runs on. While ``presetn`` is low ``apb_pready`` is low.
 
+Interrupt (release 1.2)
+-----------------------
+
+Release 1.2 adds one output and two registers, so that the control processor learns of a
+finished window or a lane's format error without polling ``STATUS``. Release 1.1 has none
+of them: there ``0x024`` and ``0x028`` are unlisted addresses and end with PSLVERR. Release
+1.2 is a functional change made on release 1.1's routed top (``doc/plan.rst``, section
+"Release 1.2 ECO"); the lane does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - Interrupt request, active-high level. Launched by a pclk register through an output
+       buffer. North edge, inside the span of the APB pins, on their layers. Low while
+       ``presetn`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x024
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``DONE_IRQ``: set when ``STATUS.DONE`` goes from 0 to 1. [4:1] ``ERROR_IRQ``:
+       bit 1+k is set when ``STATUS.LANE_ERROR`` bit k goes from 0 to 1. A bit stays set
+       until software writes 1 to it; writing 0 leaves it as it is.
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0] one enable for each bit of ``IRQ_STATUS``.
+
+``irq`` is high while any bit is set in both registers: ``|(IRQ_STATUS & IRQ_ENABLE)``.
+Bits [31:5] of both registers read 0 and ignore writes.
+
+Both registers are search-side registers on clk_srch, beside ``STATUS``, and are reset by
+``rst_n`` alone. They may be read and written while a window runs: an access to either never
+ends with PSLVERR, busy or not. A ``START`` write changes neither register; it clears
+``STATUS.DONE`` and the lanes clear ``LANE_ERROR``, so the next finish or error sets its bit
+again, but a bit that is still set stays set.
+
+A cause sets its bit one clk_srch edge after the edge at which the ``STATUS`` bit goes from
+0 to 1, because the step is found against a copy of ``STATUS`` from the edge before. A write
+of 1 clears its bit at the clk_srch edge at which the search side takes the write (the edge
+that raises the acknowledge). When a cause and a clearing write meet on one bit at one edge,
+the cause wins and the bit stays set. A ``STATUS`` bit that stays 1 is not a new cause, so a
+bit that is cleared while ``STATUS.DONE`` or ``LANE_ERROR`` stays 1 stays clear.
+
+Path to the pin
+~~~~~~~~~~~~~~~
+
+The masked level ``|(IRQ_STATUS & IRQ_ENABLE)`` is a clk_srch register. It crosses to pclk
+through a two-stage synchronizer of the synchronizer wrapper, and one pclk register drives
+``irq`` through the output buffer. ``presetn`` clears the two synchronizer stages and the pin
+register asynchronously, through the APB side's reset synchronizer; ``rst_n`` clears the two
+registers and the masked level. Counting edges below, the first stage may take a new level
+at the first pclk edge after it changes or, when the change falls inside that flop's setup
+window, at the next one; every bound includes that extra pclk cycle. The bounds also rest on the
+limit of 8.333 ns that the constraints put on every path between pclk and the search clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - From
+     - ``irq`` follows
+   * - A ``STATUS`` bit that goes from 0 to 1 at clk_srch edge C, with its enable set
+     - The ``IRQ_STATUS`` bit sets at C+1, the masked level at C+2, and ``irq`` rises at
+       the third or fourth pclk edge after C+2: at most two clk_srch cycles and four pclk
+       cycles after C (96.7 ns at 120 MHz and 50 MHz), plus the pin's clock-to-output time.
+   * - ``IRQ_ENABLE`` written at edge W with a set bit newly enabled
+     - The masked level rises at W+1, and ``irq`` at the third or fourth pclk edge after
+       it.
+   * - A clearing write taken at clk_srch edge W that leaves no enabled bit set; its
+       ``apb_pready`` rises at pclk edge R
+     - ``irq`` falls at the third or fourth pclk edge after edge W+1. R is the third or
+       fourth pclk edge after W, so ``irq`` is low at the latest by pclk edge R+2, and may
+       already be low at R. R+2 is reached only where the acknowledge's first stage takes
+       its value early and the level's late; otherwise ``irq`` is low by R+1.
+   * - A read of ``IRQ_STATUS`` that follows the clearing write
+     - Crosses the same domains: its request rises only after the clearing write's
+       acknowledge has fallen and been seen on the pclk side, so its ``apb_pready`` comes at
+       least five pclk cycles after R, when ``irq`` has already fallen. It reads the
+       cleared value.
+   * - ``rst_n`` asserted at any time T
+     - Both registers and the masked level clear at once; ``irq`` falls at the third or
+       fourth pclk edge after T, by the fourth at the latest.
+   * - ``presetn`` asserted
+     - ``irq`` is low at once (the pin register's reset-to-output time) and stays low while
+       ``presetn`` is low. The search side keeps both registers.
+   * - ``presetn`` released while enabled bits are set
+     - ``irq`` returns high at the fifth or sixth pclk edge after ``presetn`` rises (two
+       edges of the reset synchronizer, then the two stages and the pin register).
+
+Where interrupt requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A cause and a write of 1 to the same bit at one clk_srch edge
+     - The bit stays set and ``irq`` stays high (if enabled).
+   * - A cause and a write of 1 to another bit at one edge
+     - The written bit clears, the cause's bit sets.
+   * - A write of 0 to a set bit
+     - No effect.
+   * - ``IRQ_STATUS`` or ``IRQ_ENABLE`` written while ``STATUS.BUSY`` is 1
+     - Taken as while idle; no PSLVERR, and the window runs on.
+   * - ``START`` written while ``IRQ_STATUS`` has bits set
+     - The bits stay set and ``irq`` stays as it is. The window starts as usual.
+   * - ``IRQ_ENABLE`` bit cleared while its status bit is set
+     - ``irq`` falls as after a clearing write, unless another enabled bit is set; the
+       status bit stays set.
+   * - ``rst_n`` asserted while ``irq`` is high
+     - Bits and enables clear, ``irq`` falls by the fourth pclk edge, and stays low after
+       the release until a new cause with its enable set. An access that meets the reset
+       ends as the other search-side accesses do (see "Error responses").
+   * - ``presetn`` asserted while ``irq`` is high
+     - ``irq`` falls at once. The bits stay set, so after the release ``irq`` returns high
+       by the sixth pclk edge unless software clears them first.
+   * - An access to ``IRQ_STATUS`` in the first pclk cycle after either reset ends
+     - Served as any search-side access in that cycle (see "Resets"): after ``rst_n`` it
+       reads 0; after ``presetn`` it reads the kept bits.
+   * - Scan shift (``test_mode`` and ``scan_en`` high)
+     - The new registers are on the scan chains; their content after shift is the chain's,
+       and ``irq`` follows the pin register, so it toggles while the chains shift. The
+       chip's interrupt controller must ignore ``irq`` while ``test_mode`` is high. A
+       functional reset follows before use.
+
+Firmware's handler
+~~~~~~~~~~~~~~~~~~
+
+1. Read ``IRQ_STATUS``.
+2. Write the set bits back as 1s, before acting on them and before any new ``START``. A
+   window with few records can finish within about 130 ns of its ``START``, so a clear
+   written after a ``START`` could remove that window's ``DONE_IRQ``.
+3. Handle each bit that was set: ``STATUS`` for a finished window, the lane's format error
+   for an error bit.
+4. Read ``IRQ_STATUS`` once more, and return only when that read has completed. ``irq`` may
+   still be high for up to two pclk cycles after the clearing write's ``apb_pready``, but it
+   is low before any later access completes. A cause that arrives during the handler keeps
+   its bit set, and the read shows it.
+
 Lane partition ports (``tse_lane``)
 -----------------------------------
 

@@ -1559,3 +1559,138 @@ Note that sign-off at the top times the lanes by their Liberty views, so it chec
 actual split rather than these budgets. The budgets only make sure that a lane that
 passes alone leaves the top enough room. Hold across the fill hop depends on both lanes'
 trees, so you must also check it on the flat design at every corner.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the interrupt of the interface specification (section "Interrupt (release
+1.2)") as a functional ECO on release 1.1's routed top. The lane, its layout, views and
+sign-off stay those of release 1.1, and release 1.1's RTL, testbench, constraints and layout
+scripts stay as they are, so that ``make`` still rebuilds release 1.1's top. The change is
+kept in ``eco/irq/``:
+
+* ``rtl.patch``: the RTL change, applied by ``make`` to a copy of the sources in the build
+  folder;
+* ``tests.patch``: the testbench, reference model and cases for it, applied the same way;
+* ``mancos_tse.func.sdc``: the constraint lines that the functional mode adds;
+* the ECO stage's script in ``flow/eco_irq.tcl``, run on release 1.1's routed top.
+
+Logic
+~~~~~
+
+In the configuration bus (``u_cfg_bus``, clk_srch, reset by the search reset):
+
+* ``irq_status[4:0]`` and ``irq_enable[4:0]``, ten flops;
+* ``irq_level``, the masked level, one flop;
+* ``done_seen`` and ``lane_error_seen[3:0]``, copies of the ``STATUS`` registers from the
+  edge before, five flops;
+* a decode of words 9 and 10 (byte offsets 0x024 and 0x028) from ``req_addr``;
+* set terms from each ``STATUS`` register and its copy. A first trial took the step from the
+  register's next state instead, which put two gates behind the window-end logic, and that
+  path missed setup by 0.129 ns at the slow corner. The copies keep every cause gate off the
+  existing paths into ``STATUS``;
+* the read data and error response of the existing ``rdata`` and ``err`` registers learn
+  the two words. Their old next state stays in place: for bits [4:0] the new word values are
+  ORed in while an access is taken, and the error response is masked for the two words.
+  Every other word reads and answers as before, so no existing register loses its cone.
+
+On the APB side (``u_apb_regs``, pclk, reset by the APB reset): a two-stage synchronizer
+wrapper with an asynchronous clear (``u_sync_irq``, a new module beside the wrapper, which
+stays as it is) and the pin register ``irq``, three flops. The pin register drives ``irq``
+through an output buffer. The change adds 19 flops, 16 of them on clk_srch.
+
+Crossing and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_cfg_bus.irq_level`` crosses to pclk through ``u_apb_regs.u_sync_irq`` and is listed
+with the synchroniser scheme in the ECO's sign-off configuration. Its source is a register
+with no logic after it, so the first stage sees one changing bit at a time. In func the
+path from ``irq_level`` to the first stage is held to 8.333 ns by release 1.1's maximum
+delay between pclk and the search clocks, and the interrupt's bounds rest on that limit. In
+scan_shift both ends take scan_clk, and the path is timed and repaired like every other
+shift path.
+
+Release 1.1's functional constraints name the outputs one group at a time, so ``irq`` would
+otherwise be unconstrained. ``eco/irq/mancos_tse.func.sdc`` puts it into the APB output
+group: 10 ns maximum and 0 ns minimum from pclk's mean arrival, which is the locked port
+budget for other ports in func (50% of pclk). In scan_shift all outputs already have 16 ns
+and 0 ns from scan_clk's mean arrival (40%), so that mode needs no addition. The ECO's
+functional constraints are release 1.1's with the addition appended; the ECO's sign-off
+configuration and the hand-off constraints read them.
+
+Placement
+~~~~~~~~~
+
+Only new and resized cells are placed; every other cell is locked while the detailed placer
+runs, and stands where it stood. Fill and decap cells that lie in the way are taken out in a
+small box around each new cell's target, and the rows are filled again afterwards.
+
+* The clk_srch cells sit beside the configuration bus's existing ``STATUS`` registers
+  (``u_cfg_bus.done`` and ``u_cfg_bus.lane_error_q``), at the centre of gravity of the nets
+  that they read.
+* The pclk flops sit by the pclk tree leaf with the most room inside the APB pins' span
+  (``clknet_leaf_11``, two sinks in release 1.1), and the output buffer at the pin.
+* The pin ``irq`` is placed on the north edge in the gap between ``apb_pwdata[26]``
+  (Metal2) and ``apb_pwdata[27]`` (Metal4), the gap nearest to that leaf, on Metal4 at x =
+  2166.72 um. The north pins alternate between Metal2 and Metal4, so either layer is its
+  neighbours'. No existing pin moves.
+* The rows are full of decap cells. A new cell takes the free stretch of row nearest to its
+  target where only decap cells stand, and those go, with 4 um more on each side for the
+  repair's cells. The rows are filled again with decap cells first, clear of Metal1 wires,
+  and then with fill cells, as release 1.1's routing stage fills them.
+
+Clock
+~~~~~
+
+The tree's leaves near the configuration bus already drive the kit's fanout limit of 8
+(design review, E1), so the 16 new clk_srch flops get two new leaf buffers of the tree's own
+leaf size (``sg13g2_buf_4``), eight flops each, on parent clock nets that drive seven leaf
+buffers (``clknet_13_4`` and ``clknet_13_5`` of the clk_srch tree), nearest to the new
+flops first. The three pclk flops join the pclk leaf above. The existing tree's buffers stay
+as they are. The two parent nets take one load more each and are routed again, so their
+existing sinks' arrival moves by a few picoseconds, which the clock checks of the ECO's
+sign-off and the project's insertion and skew script measure.
+
+Scan
+~~~~
+
+The new flops are scan flops of the kit's scan twins. The 16 clk_srch flops join a search
+chain of the top (chains 16 to 18), and the three pclk flops join the pclk chain (19) in
+the order first stage, second stage, pin register. Each group goes in just ahead of the
+chain's flop nearest to it, between two existing flops, so that no chain ends on a
+synchronizer's first stage. Their scan enable pins join the nearest scan-enable net that
+has room under the fanout limit. The chain report of the ECO's top is written again with
+the new lengths, and the scan shift simulation runs through every chain of the ECO's
+netlist.
+
+Routing, repair and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal fill is taken off, the touched nets (every net with a new or moved pin, the two
+parent clock nets among them) are unrouted and routed again incrementally, and the rest of
+the wiring stays. Every other cell and net is held while the repairs run, so that they work
+only where the change reaches. A repair of fanout, slew and load runs first on every net
+that gained loads, reset nets included. The repair after routing then times the whole top
+in func and scan_shift at the slow and fast corners, with switching neighbours counted as
+the top's repair after routing counts them, and repairs every failing endpoint that it may
+change, with that repair's hold margin of 0.08 ns (design review, E2): in
+scan_shift the new configuration-bus registers take ``req_addr`` and ``req_wdata`` from
+the APB registers, and pclk and clk_srch both carry scan_clk, so these are hold paths
+between two branches of one clock. The metal fill is then placed again by the same rules as
+release 1.1's, and every layer keeps its 2-point density margin.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO's cells are drawn by the script, so the ECO's sign-off compares its final netlist
+with the patched RTL, synthesized (equivalence), and with the patched RTL itself, register
+by register in func.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The RTL patch adds 19 flops, the decode, set, clear, enable and masking gates (54 cells),
+the output buffer and two leaf buffers. The repair adds buffers and delay cells on
+the new paths, and resizes cells on the touched nets. The counts of the trial and the
+sign-off run are in the run records, and the ECO's sign-off goals on ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``nets_rerouted`` are set from the trial.
