@@ -395,3 +395,41 @@ Findings already known on the plan
        bounds (now in the specification).
      - Bench run ``irq_reset_phase`` (to be written), ``rst_n`` asserted at several phases
        against pclk while ``irq`` is high, on RTL and netlist. Not run.
+
+What the findings changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Outcome
+   * - I1, I8
+     - Taken. The handler in the specification clears its bits before acting on them and
+       before any new ``START``, and returns only after a read of ``IRQ_STATUS`` that
+       follows the clear.
+   * - I2
+     - Taken in part. The specification keeps R+2 as the bound, because the issue's E5
+       count adds the setup-window cycle to every bound, and the acknowledge's and the
+       level's first stages can each take that cycle on their own. It states R+1 as the
+       bound without that cycle.
+   * - I3, I9, I10, I12, I13
+     - Taken in the plan and the specification as proposed.
+   * - I5
+     - Taken. The RTL patch adds ``tse_sync_clear`` beside ``tse_sync``, which stays as it
+       is.
+   * - I6
+     - Taken another way. The RTL patch makes words 9 and 10 known words that are neither
+       read-only nor configuration, so ``refuse`` is 0 for them and ``do_write`` serves
+       as their write term. The ECO's gates build the same term from the acknowledge,
+       ``req_write`` and the word decode.
+   * - I7
+     - Taken for all five causes. The ECO's first trial took ``DONE_IRQ`` from the next
+       state of ``done`` and missed setup by 0.129 ns at the slow corner. The RTL patch
+       now finds each cause against a one-cycle copy of its ``STATUS`` register (five
+       flops), and the specification's cause bound is two clk_srch cycles and four pclk
+       cycles.
+   * - I4, I11
+     - Taken as checks of the ECO's run record and sign-off (equivalence and register
+       comparison with the patched RTL).

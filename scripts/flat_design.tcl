@@ -36,7 +36,11 @@ if {![info exists cell_lib($corner)]} {
 if {$clocks ni {ideal propagated}} {
     error "$script: clocks must be ideal or propagated, not $clocks"
 }
-set sdc_file constraints/$design.$mode.sdc
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+    set sdc_dir $::env(SDC_DIR)
+}
+set sdc_file $sdc_dir/$design.$mode.sdc
 if {![file isfile $sdc_file]} {
     error "$script: no constraints for mode $mode ($sdc_file)"
 }

@@ -24,12 +24,15 @@ def main():
     parser = argparse.ArgumentParser(description="Measures SRAM read to sequence unit latency.")
     parser.add_argument("--build", default=str(ROOT / "build" / "latency"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default="designs/mancos_tse.json",
+                        help="design description whose RTL and bench files are read")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
 
     # collect the sources
-    design = json.loads((ROOT / "designs" / "mancos_tse.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
+    print(f"latency: sources of {arguments.design}", flush=True)
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     sources = [str(ROOT / name) for name in design["files"]]
     sources += [str(pdk / name) for name in KIT_MODELS]
