@@ -69,7 +69,8 @@ Outline and pins
    * - East edge
      - Match port (``match_*``) and ``phase_match``, on Metal3 and Metal5
    * - North edge
-     - APB (``apb_*``), then clocks, resets and ``phase_sync`` at the centre, then the test
+     - APB (``apb_*``, with ``irq`` between ``apb_pwdata[26]`` and ``apb_pwdata[27]`` in
+       release 1.2), then clocks, resets and ``phase_sync`` at the centre, then the test
        ports, on Metal4 and Metal2
 
 The fill pins run from y = 942 um to 1,588 um on the west edge, level with lane 0's fill
@@ -135,7 +136,7 @@ Port timing
    * - Match port
      - clk_seq
      - 13.3 ns input and output delay
-   * - APB, ``scan_in[19]``, ``scan_out[19]``
+   * - APB, ``irq``, ``scan_in[19]``, ``scan_out[19]``
      - pclk
      - 10 ns input and output delay
    * - ``phase_sync``, ``phase_fill``, ``phase_match``, other scan ports
@@ -155,6 +156,51 @@ asynchronously and is released inside the block through a two-stage synchronizer
 either may come from any source. ``doc/interface.rst`` gives what each reset does alone
 and what an access in the first cycle after it sees. The divider phase is kept through
 both resets.
+
+Interrupt
+---------
+
+Release 1.2 adds the output ``irq``, an active-high level that asks the control processor
+to read ``IRQ_STATUS`` (``doc/interface.rst``, section "Interrupt (release 1.2)"). Connect it
+to a level-sensitive input of the chip's interrupt controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Pin
+     - North edge, Metal4, x = 2,166.72 um, in the gap between ``apb_pwdata[26]`` and
+       ``apb_pwdata[27]``. No other pin moved from release 1.1.
+   * - Driver
+     - A pclk register through an output buffer (``sg13g2_buf_1``)
+   * - Budget in func
+     - 10 ns output delay and 0 ns minimum from pclk's mean register clock arrival, as the
+       APB outputs (``eco/irq/mancos_tse.func.sdc``, carried in the hand-off constraints)
+   * - Budget in scan_shift
+     - 16 ns and 0 ns from scan_clk's mean arrival, as every other output
+   * - Reset
+     - Low while ``presetn`` is low. After ``rst_n`` asserts it is low by the fourth pclk
+       edge. After ``presetn`` is released it returns to the masked level by the sixth pclk
+       edge.
+   * - Test
+     - The pin register is on chain 19, so ``irq`` toggles while the chains shift. Mask it
+       in the interrupt controller while ``test_mode`` is high.
+
+A cause raises ``irq`` at most two clk_srch cycles and four pclk cycles after the
+``STATUS`` bit that it follows, and a clearing write lowers it by the second pclk edge
+after its ``apb_pready``. The firmware's handler:
+
+1. Read ``IRQ_STATUS``.
+2. Write the set bits back as 1s, before acting on them and before any new ``START``.
+3. Handle each bit: read ``STATUS`` for a finished window, and the lane's format error for
+   an error bit.
+4. Read ``IRQ_STATUS`` again, and return only when that read has completed. ``irq`` is low
+   by then, unless a new cause has set a bit, which the read shows.
+
+Enable the causes in ``IRQ_ENABLE`` (reset 0) once after each ``rst_n``, which clears both
+registers. ``presetn`` alone leaves them and the bits as they were.
 
 Test
 ----
@@ -178,11 +224,14 @@ lane k and chains 16 to 19 through the top.
    * - 4k+3 (each lane)
      - 519
      - clk_fill
-   * - 16, 17, 18
+   * - 16, 18
      - 1,345 each
      - clk_srch
+   * - 17
+     - 1,361 (16 of them the interrupt's, in release 1.2)
+     - clk_srch
    * - 19
-     - 88
+     - 91 (3 of them the interrupt's, in release 1.2)
      - pclk
 
 One load of the longest chain takes 1,968 scan_clk cycles, 78.7 us at 25 MHz. Hold

@@ -225,3 +225,21 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks and density clean
      - lane 56.5%, top 22.7%
+   * - 24
+     - lane, whether the sign-off's extraction reads the metal fill
+     - sign-off timing of release 1.1's lane, extractions with and without fill
+     - +0.712 sign-off, +0.698 with fill
+     - 0
+     - +0.108 (3 ps or less with fill)
+     - n/a
+     - n/a
+     - n/a
+   * - 25
+     - top, trials of the interrupt ECO on release 1.1's routed top
+     - ECO stage, sign-off logic and timing groups, scan shift, four-state start
+     - +0.206 (flow), +0.637 (sign-off)
+     - 0
+     - +0.390 (flow), +0.100 (sign-off, fast)
+     - n/a
+     - 0
+     - 120 cells added, 222 nets rerouted
