@@ -338,7 +338,7 @@ signoff: handoff handoff-1.1 $(IRQ)/1_synth.v
 	$(MAKE) current-density $(IRQ_CHECKS) || status=1; \
 	$(MAKE) crosstalk $(IRQ_CHECKS) || status=1; \
 	$(MAKE) density $(IRQ_CHECKS) || status=1; \
-	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json || status=1; \
+	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json LATENCY_BENCH=designs/mancos_tse.json || status=1; \
 	exit $$status
 
 # Early sign-off of the constraints on each placed level
@@ -380,7 +380,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # so CI places the top too and checks both.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint bench assertions assertions-test assertion-faults signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test density-test
+	@scripts/ci.sh lint irq-lint bench assertions assertions-test assertion-faults signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test density-test
 
 .PHONY: clean
 clean:
@@ -598,10 +598,14 @@ worst-paths:
 # SRAM read to sequence unit latency at all four clk_seq phases, outside
 # sign-off (limit 16 clk_srch edges)
 .PHONY: latency
+# The ECO's run takes the patched RTL with release 1.1's bench, whose
+# runs it does not use; the interrupt's tests make the patched bench's
+# simulator model several times larger and slower to build.
 LATENCY_DESIGN ?= designs/mancos_tse.json
+LATENCY_BENCH  ?= $(LATENCY_DESIGN)
 latency:
 	@$(STEP) mancos_tse latency $(PYTHON) tests/latency/run_latency.py --build $(BUILD)/latency \
-	    --design $(LATENCY_DESIGN)
+	    --design $(LATENCY_DESIGN) --bench-design $(LATENCY_BENCH)
 	@tail -n 12 $(BUILD)/mancos_tse/latency.log
 
 # Release 1.2: interrupt by functional ECO on release 1.1's routed top

@@ -25,20 +25,24 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "latency"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--design", default="designs/mancos_tse.json",
-                        help="design description whose RTL and bench files are read")
+                        help="design description whose RTL files are read")
+    parser.add_argument("--bench-design", default=None,
+                        help="design description whose bench files are read (default: --design)")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
 
     # collect the sources
     design = json.loads((ROOT / arguments.design).read_text())
-    print(f"latency: sources of {arguments.design}", flush=True)
+    bench_design = json.loads((ROOT / (arguments.bench_design or arguments.design)).read_text())
+    print(f"latency: RTL of {arguments.design}, bench of {arguments.bench_design or arguments.design}",
+          flush=True)
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     sources = [str(ROOT / name) for name in design["files"]]
     sources += [str(pdk / name) for name in KIT_MODELS]
-    sources += [str(ROOT / name) for name in design["bench"]["files"]]
+    sources += [str(ROOT / name) for name in bench_design["bench"]["files"]]
     sources.append(str(ROOT / "tests" / "latency" / "tse_latency_tb.sv"))
-    includes = design["inc"] + design["bench"]["inc"] + ["tests/latency"]
+    includes = design["inc"] + bench_design["bench"]["inc"] + ["tests/latency"]
 
     # build
     print(f"latency: building in {build}", flush=True)
