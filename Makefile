@@ -308,11 +308,18 @@ assertion-faults:
 # Sign-off checks of the sources, the bench, its coverage and mutants,
 # both levels and the ECO's patched sources
 .PHONY: signoff-bench
+# The three configurations run side by side, four threads each, and each
+# log is printed when all have ended.
+BENCH_CORES ?= 4
 signoff-bench: $(IRQ_SRC)/applied
 	@status=0; \
+	mkdir -p build/signoff; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$config.bench || status=1; \
+	    signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) \
+	        --out build/signoff/$$config.bench > build/signoff/$$config.bench.log 2>&1 & \
 	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.bench.log; done; \
 	exit $$status
 
 # Whole sign-off from the sources: the lane, release 1.1's top and the
@@ -690,6 +697,19 @@ $(irq_handoff_sdc) &: $(IRQ)/views/handoff_sdc.sig
 	@for mode in $(MODES); do \
 	    MODE=$$mode $(STEP) mancos_tse_irq handoff_sdc_$$mode $(call sdc_run,mancos_tse,$(IRQ),$(IRQ)/constraints/mancos_tse.$$mode.sdc); \
 	done
+
+# Pictures of the ECO's routed top, whole and around the change
+IRQ_IMAGE_AREA := 1350 1600 2250 1939.14
+doc/images/mancos_tse_irq_routed.png: $(IRQ)/final.def flow/image.tcl
+	@$(STEP) mancos_tse_irq routed_image env QT_QPA_PLATFORM=offscreen LEVEL=mancos_tse IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    openroad -exit -no_splash flow/image.tcl
+
+doc/images/mancos_tse_irq_change.png: $(IRQ)/final.def flow/image.tcl
+	@$(STEP) mancos_tse_irq change_image env QT_QPA_PLATFORM=offscreen LEVEL=mancos_tse IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    IMAGE_AREA="$(IRQ_IMAGE_AREA)" openroad -exit -no_splash flow/image.tcl
+
+.PHONY: irq-images
+irq-images: doc/images/mancos_tse_irq_routed.png doc/images/mancos_tse_irq_change.png
 
 .PHONY: irq-finish irq-views
 irq-finish: $(IRQ)/final.def $(IRQ)/final.gds
