@@ -433,3 +433,16 @@ What the findings changed
    * - I4, I11
      - Taken as checks of the ECO's run record and sign-off (equivalence and register
        comparison with the patched RTL).
+   * - E1 to E5
+     - Taken as in the table above. E4: the ECO removes and resizes no existing cell,
+       because the new read data and error response sit in front of the existing
+       registers' inputs and every other cell was held during the repairs; the goals on
+       ``cells_removed`` and ``cells_resized`` are 0.
+
+The covers named "Not run" in the tables above ran after the review: the bench runs as
+the interrupt checks of ``+test=config``, ``ties``, ``reset_search``, ``reset_apb`` and
+``scan`` (the sign-off allows twelve runs), which pass on the patched RTL and, in the
+sign-off's gate-level simulation, on the ECO's netlist; the frozen, electrical, clock,
+timing, constrained and equivalence checks of the ECO's sign-off; and the project's scan
+shift, four-state start, insertion and skew, and views checks on the ECO's top (runs 25
+and 26). Row I4's path delays on reset assertion were not reported.

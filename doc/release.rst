@@ -1,9 +1,174 @@
-Mancos-TSE release 1.1
-======================
+Mancos-TSE releases
+===================
 
-Release 1.1 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
-with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It is commit
-``dbdc767`` and was signed off by runs 22 and 23 in ``runs/``.
+Release 1.2 is the Mancos-TSE block that a chip team integrates: release 1.1's top
+``mancos_tse``, with its four copies of the lane ``tse_lane``, and the interrupt output
+``irq``, added by a functional ECO on release 1.1's routed top. It is in IHP SG13G2 at
+120 MHz. Release 1.1 (commit ``dbdc767``, runs 22 and 23) is kept below as it was
+released.
+
+Release 1.2
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+The control processor learned of a finished window or a lane's format error only by
+polling ``STATUS``, and every poll crosses to the search domain and back (about eight pclk
+cycles). Release 1.2 adds:
+
+* the output ``irq``, an active-high level from a pclk register through an output buffer,
+  on the north edge between ``apb_pwdata[26]`` and ``apb_pwdata[27]``, on Metal4;
+* ``IRQ_STATUS`` at 0x024 (write 1 to clear, a cause wins over a clear at the same edge) and
+  ``IRQ_ENABLE`` at 0x028, on clk_srch beside ``STATUS``;
+* the constraint that puts ``irq`` in the APB output group (10 ns maximum, 0 ns minimum from
+  pclk's mean arrival).
+
+``doc/interface.rst`` (section "Interrupt (release 1.2)") specifies them, ``doc/plan.rst``
+(section "Release 1.2 ECO") plans the change, ``doc/design_review.rst`` holds its review
+and ``doc/integration.rst`` says how to connect the pin and how the firmware's handler
+runs.
+
+The change is an ECO. Release 1.1's RTL, testbench, constraints and layout scripts are as
+they were, so ``make`` still builds release 1.1's top. ``eco/irq/`` holds the RTL patch, the
+test patch and the constraint addition, which ``make`` applies to a copy in the build
+folder, and ``flow/eco_irq.tcl`` draws the change on release 1.1's routed top: 19 flops, 54
+gates, two leaf buffers on clock nets with room, the pin and its output buffer, joined to
+the scan chains, with repair in both modes at both corners while every other cell is held.
+The lane is release 1.1's: its layout, views and sign-off are unchanged.
+
+Contents
+~~~~~~~~
+
+``make handoff`` writes release 1.2's files into ``build/handoff/``: the lane's folder
+``tse_lane/`` as in release 1.1, and the ECO's top in ``mancos_tse/``. Each holds the GDS,
+the routed netlist, the abstract (the top's with ``irq``), a Liberty view and parasitics at
+each of the three corners and the constraints of each mode, as listed for release 1.1
+below. The top's functional constraints carry the addition for ``irq``. ``assertions.rpt``
+lists the named assertions of the patched RTL and bench, the interrupt's among them, and
+the outcome of each of the 12 bench runs on the patched RTL. ``make handoff-1.1`` writes
+release 1.1's files into ``build/handoff-1.1/`` from the same build.
+
+Sign-off
+~~~~~~~~
+
+Run 26 cloned commit ``fec7fb5`` beside the project's checkout into an empty build folder
+and ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. The build and the three
+sign-offs took about 3 hours 13 minutes, on a machine shared with a CI run and the ECO's trial sign-off::
+
+   SIGNOFF PASS tse_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mancos_tse: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS mancos_tse_irq: 31 passed; not applicable: rebuilt, faults, record
+
+``record`` wrote ``runs/signoff.csv``. ``signoff run --release`` on ``mancos_tse_irq`` has not
+run yet, and the session ended before the release run reached its project checks, so
+release 1.2 is not yet handed over.
+
+The ECO's sign-off froze release 1.1's routed top: placement, pins and their order, the
+outline and the clock tree. The changes that it found are all the ECO's own and are listed
+under ``except`` in ``signoff/mancos_tse_irq.toml``: the pin ``irq``, the pin after it in the
+edge's order, two leaf buffers and 19 flops in the clock tree. It counted 120 cells added, none removed, resized or moved, and 222 nets rerouted, within the goals set from the ECO's trial (run 25).
+
+Worst slacks of the ECO's top by mode and corner, from the sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Slow setup / hold
+     - Typical setup / hold
+     - Fast setup / hold
+   * - func
+     - +0.637 / +0.388
+     - +1.607 / +0.222
+     - +2.171 / +0.100
+   * - scan_shift
+     - +16.742 / +0.388
+     - +19.043 / +0.222
+     - +20.337 / +0.100
+
+The project checks of ``make signoff`` passed on the lane and the ECO's top, in the release
+run itself but for the density margins and latency, which passed on the development build
+of the same layout (run 26 gives the checksums): scan shift
+through all 20 chains of the ECO's netlist (chain 17 with 1,361 flops, chain 19 with 91),
+the four-state start with ``irq`` known after reset, flat timing (setup +0.725 ns, hold +0.080 ns over both modes and corners), clock
+insertion and skew (clk_srch insertion 3.151 ns at the slow corner, skew 0.535 ns, ratio skew 0.272 ns), utilization, supply current density, the crosstalk
+estimate (setup +0.206 ns and hold +0.084 ns at the top), density margins (every layer 2 points or more inside, lowest Activ 37.73%) and latency (12 edges).
+
+Before and after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's top (run 26's sign-off of it) against the ECO's top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup / hold, func, slow (ns)
+     - +0.645 / +0.388
+     - +0.637 / +0.388
+   * - Setup / hold, func, fast (ns)
+     - +2.171 / +0.100
+     - +2.171 / +0.100
+   * - Setup / hold, scan_shift, slow (ns)
+     - +16.746 / +0.388
+     - +16.742 / +0.388
+   * - Setup / hold, scan_shift, fast (ns)
+     - +20.336 / +0.100
+     - +20.337 / +0.100
+   * - Cells added / removed / resized
+     - n/a
+     - 120 / 0 / 0
+   * - Nets rerouted
+     - n/a
+     - 222
+   * - Static IR drop (% of supply)
+     - 0.292
+     - 0.292
+   * - Power on the workload (mW)
+     - 163.2
+     - 163.3
+   * - Signal wire length (m)
+     - 2.0100
+     - 2.0216
+   * - Clock skew, sign-off (ns)
+     - 0.385
+     - 0.384
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's extraction leaves out the metal fill (run 24). Its parasitics are the
+  same with and without the fill shapes, while the flow's extraction, the hand-off SPEF
+  files, the flat timing and the crosstalk estimate count them. Timed with the fill at the
+  sign-off's corners, the lane's worst setup path loses 14 ps (+0.698 ns for +0.712 ns), its
+  clk_fill and recovery paths lose 47 and 60 ps with over 0.7 ns left, and hold moves by 3
+  ps or less. The wires of paths within 0.4 ns of setup keep fill away, so the worst paths
+  change little. The top was not measured that way.
+* Crosstalk is judged by the router's estimate only, which passes in both modes at both
+  corners at both levels.
+* The interrupt's black-box bench checks allow the extra pclk cycle that a synchronizer's
+  setup window can add, and zero-delay simulation never produces it, so a pin one cycle
+  late would pass them. Only an RTL-only check holds the exact edge, and it does not run on
+  the netlist.
+* The sign-off's mutant check drew one mutant in the patched logic (caught). Three
+  survivors of that check lie in release 1.1's lane logic.
+* ``make latency`` runs the patched RTL with release 1.1's bench, because the interrupt's
+  tests make the patched bench's simulator model too slow to build for it.
+* The ECO's goals on the size of the change are those of its trial (run 25), and the
+  release run met them exactly.
+* The known limits of release 1.1 below still hold, but for the check of the fill, which
+  run 24 settled.
+
+Release 1.1
+-----------
+
+Release 1.1 is the top ``mancos_tse`` with its four copies of the lane ``tse_lane``. It is
+commit ``dbdc767`` and was signed off by runs 22 and 23 in ``runs/``.
 
 Release 1.0 (commit ``f2cb608``, run 19) had the same RTL, constraints and floorplan. Release
 1.1 changes the metal fill and the repair after routing:
@@ -26,7 +191,7 @@ The lane's sign-off timing is unchanged. The top's worst setup at the slow corne
 +0.182 ns at the top and fell from +0.182 to +0.118 ns in the lane.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the release's files into ``build/handoff/``:
 
@@ -58,7 +223,7 @@ The documents are ``doc/plan.rst`` (specification, floorplan, size and density),
 in a chip).
 
 Sign-off
---------
+~~~~~~~~
 
 Run 22 cloned commit ``dba35c8`` beside the project's checkout, so that the locked limits
 were compared, into an empty build folder, and ran ``make signoff SIGNOFF_ARGS=--record``
@@ -85,7 +250,7 @@ ended. The release commit differs from ``dba35c8`` in documents, run records and
 of open items. No layout input changed.
 
 How the views were checked
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's sign-off reads the lane's LEF, Liberty views and GDS, and the flat timing reads
 the lane's routed netlist and parasitics. ``make views-check`` reads each level's hand-off
@@ -96,7 +261,7 @@ arcs with the routed netlist, the DEF and the mode constraints. It passed at bot
 SPEF and GDS files are checked only for presence by it.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Crosstalk is judged by the router's estimate with switching neighbours only, which the
   sign-off leaves out. It passes in both modes at both corners at both levels (worst setup

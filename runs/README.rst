@@ -243,3 +243,12 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - n/a
      - 0
      - 120 cells added, 222 nets rerouted
+   * - 26
+     - all, release 1.2 from a clean clone of ``fec7fb5``; ``make signoff --record``
+     - GDS of all three, SIGNOFF PASS at all three with lock, goals and frozen judged
+     - +0.712 lane, +0.637 ECO top, +0.725 flat
+     - 0
+     - +0.108 lane, +0.100 ECO top, +0.080 flat
+     - none
+     - 0, decks clean
+     - 120 cells added, 222 nets rerouted

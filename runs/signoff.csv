@@ -15,6 +15,22 @@ mancos_tse,setup_slack_ns,0.644776
 mancos_tse,synth_cells,11414
 mancos_tse,timed_endpoints,21935
 mancos_tse,wire_length_um,2.00996e+06
+mancos_tse_irq,bench_scan_bytes_per_kcycle,32000
+mancos_tse_irq,bench_steady_end_ns,47533
+mancos_tse_irq,bench_steady_start_ns,13413
+mancos_tse_irq,cell_area_um2,418263
+mancos_tse_irq,core_area_um2,9.34019e+06
+mancos_tse_irq,die_area_um2,9.39537e+06
+mancos_tse_irq,excepted_endpoints,648
+mancos_tse_irq,exceptions,11
+mancos_tse_irq,hold_slack_ns,0.099818
+mancos_tse_irq,max_delays_ns,8.333
+mancos_tse_irq,period_ns,8.333
+mancos_tse_irq,power_mw,163.325
+mancos_tse_irq,setup_slack_ns,0.637201
+mancos_tse_irq,synth_cells,11493
+mancos_tse_irq,timed_endpoints,22032
+mancos_tse_irq,wire_length_um,2.02163e+06
 tse_lane,bench_scan_bytes_per_kcycle,32000
 tse_lane,bench_steady_end_ns,47533
 tse_lane,bench_steady_start_ns,13413
