@@ -346,6 +346,8 @@ signoff: handoff handoff-1.1 $(IRQ)/1_synth.v
 	$(MAKE) crosstalk $(IRQ_CHECKS) || status=1; \
 	$(MAKE) density $(IRQ_CHECKS) || status=1; \
 	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json LATENCY_BENCH=designs/mancos_tse.json || status=1; \
+	$(MAKE) reset-paths || status=1; \
+	$(MAKE) reset-paths-test || status=1; \
 	exit $$status
 
 # Early sign-off of the constraints on each placed level
@@ -561,6 +563,24 @@ crosstalk: $(routed_views)
 crosstalk-test: $(call view_files,tse_lane)
 	@$(STEP) tse_lane crosstalk_test env TIMING_COMMAND="$(call crosstalk_run,scripts/crosstalk_estimate.tcl)" \
 	    tclsh scripts/crosstalk_estimate_test.tcl $(BUILD)/tse_lane $(BUILD)/tse_lane/crosstalk_test
+
+# Reset assertion paths of the interrupt on the ECO's routed top, at the
+# slow corner with the clear arcs timed (design review, row I4), and the
+# check's own test with pclk's period cut in a copy of the constraints
+RESET_PATH_TOP := mancos_tse_irq
+reset_path_inputs = $(call flat_inputs,slow) TOP_NETLIST=$(BUILD)/$(RESET_PATH_TOP)/final.v \
+    TOP_SPEF=$(BUILD)/$(RESET_PATH_TOP)/views/mancos_tse_slow.spef
+.PHONY: reset-paths reset-paths-test
+reset-paths: $(call view_files,tse_lane) $(irq_view_files)
+	@$(STEP) $(RESET_PATH_TOP) reset_paths env CORNER=slow $(reset_path_inputs) SDC_DIR=$(IRQ)/constraints \
+	    REPORT=$(BUILD)/$(RESET_PATH_TOP)/reset_paths/slow.rpt $(call measure_run,scripts/reset_paths.tcl)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/$(RESET_PATH_TOP)/reset_paths.log
+
+reset-paths-test: $(call view_files,tse_lane) $(irq_view_files)
+	@$(STEP) $(RESET_PATH_TOP) reset_paths_test env $(reset_path_inputs) \
+	    TIMING_COMMAND="$(call measure_run,scripts/reset_paths.tcl)" \
+	    tclsh scripts/reset_paths_test.tcl $(IRQ)/constraints $(BUILD)/$(RESET_PATH_TOP)/reset_paths_test
+	@grep -h "^PASS\|^FAIL" $(BUILD)/$(RESET_PATH_TOP)/reset_paths_test.log
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef): $(BUILD)/%/7_place_detail.spef: $(BUILD)/%/7_place_detail.def scripts/placed_parasitics.tcl
 	@$(STEP) $* placed_parasitics env LEVEL=$* LAYOUT_DEF=$< SPEF=$@ $(call measure_run,scripts/placed_parasitics.tcl)

@@ -238,8 +238,9 @@ Findings on the specification and the plan
      - Run record of the ECO: report the delay from ``rst_n`` to the first stage's input
        and from ``presetn`` to ``irq`` on the routed ECO. The first must stay below one pclk
        period less the first stage's setup time.
-     - Path reports on the ECO's routed top, and bench run ``irq_reset_phase`` (row E5).
-       Not run.
+     - Path reports on the ECO's routed top (``make reset-paths``, run 27: 4.561 ns
+       against 19.650 ns, and 3.471 ns from ``presetn`` to ``irq``), and the bench's
+       ``rst_n`` runs at several phases against pclk (row E5).
    * - I5
      - ``tse_sync`` has no clear, on purpose, so that the handshake's synchronizers follow
        their lines through a reset. The specification and plan take ``u_sync_irq`` from
@@ -445,4 +446,11 @@ the interrupt checks of ``+test=config``, ``ties``, ``reset_search``, ``reset_ap
 sign-off's gate-level simulation, on the ECO's netlist; the frozen, electrical, clock,
 timing, constrained and equivalence checks of the ECO's sign-off; and the project's scan
 shift, four-state start, insertion and skew, and views checks on the ECO's top (runs 25
-and 26). Row I4's path delays on reset assertion were not reported.
+and 26). Row I4's path delays on reset assertion are measured by ``make reset-paths``
+(``scripts/reset_paths.tcl``), which times the clear arcs on the ECO's routed top at the
+slow corner. On the layout of run 26, ``rst_n`` reaches the first synchronizer stage's D
+through the clear of ``u_cfg_bus.irq_level`` in 4.561 ns, against 19.650 ns (one pclk
+period less the stage's 0.350 ns setup), and ``presetn`` reaches ``irq`` through the
+pin register's clear in 3.471 ns, against one pclk period, the project's own reading of
+"low while ``presetn`` is low". ``make reset-paths-test`` cuts pclk's period to 3 ns in
+a copy of the constraints, and the check then fails on both paths (run 27).
