@@ -83,8 +83,8 @@ help:
 # A new version of a tool reruns every step that uses it.
 $(BUILD)/tool_versions.txt: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1 | grep -v '^$$' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1 | grep -v '^$$' > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Content signature of a step
 # A step runs again when the content of an input changes, not its date.
@@ -386,10 +386,13 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 
 # Continuous integration
 # The whole flow of both levels through placement takes a few minutes,
-# so CI places the top too and checks both.
+# so CI places the top too and checks both. The bench sign-offs and the
+# layout steps share no build folder, so they run side by side.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint irq-lint bench assertions assertions-test assertion-faults signoff-bench mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test current-density-test crosstalk-test sizes-test density-test
+	@scripts/ci.sh lint irq-lint bench assertions assertions-test assertion-faults signoff-bench \
+	    -- mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test \
+	    current-density-test crosstalk-test sizes-test density-test
 
 .PHONY: clean
 clean:
