@@ -345,7 +345,7 @@ signoff: handoff handoff-1.1 $(IRQ)/1_synth.v
 	$(MAKE) current-density $(IRQ_CHECKS) || status=1; \
 	$(MAKE) crosstalk $(IRQ_CHECKS) || status=1; \
 	$(MAKE) density $(IRQ_CHECKS) || status=1; \
-	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json LATENCY_BENCH=designs/mancos_tse.json || status=1; \
+	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json || status=1; \
 	$(MAKE) reset-paths || status=1; \
 	$(MAKE) reset-paths-test || status=1; \
 	exit $$status
@@ -628,9 +628,7 @@ worst-paths:
 # SRAM read to sequence unit latency at all four clk_seq phases, outside
 # sign-off (limit 16 clk_srch edges)
 .PHONY: latency
-# The ECO's run takes the patched RTL with release 1.1's bench, whose
-# runs it does not use; the interrupt's tests make the patched bench's
-# simulator model several times larger and slower to build.
+# LATENCY_BENCH can name another description's bench for the same RTL.
 LATENCY_DESIGN ?= designs/mancos_tse.json
 LATENCY_BENCH  ?= $(LATENCY_DESIGN)
 latency:

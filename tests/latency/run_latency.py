@@ -47,7 +47,8 @@ def main():
     # build
     print(f"latency: building in {build}", flush=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "tse_latency_tb", "-Mdir", str(build / "obj"), "-j", str(THREADS)]
+               "--top-module", "tse_latency_tb", "-Mdir", str(build / "obj"), "-j", str(THREADS),
+               "--MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
     command += [f"-I{ROOT / folder}" for folder in includes] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (build / "build.log").write_text(result.stdout + result.stderr)
