@@ -386,12 +386,14 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 
 # Continuous integration
 # The whole flow of both levels through placement takes a few minutes,
-# so CI places the top too and checks both. The bench sign-offs and the
-# layout steps share no build folder, so they run side by side.
+# so CI places the top too and checks both. The bench sign-offs, the
+# mutant proofs and the layout steps share no build folder, so they run
+# side by side.
 .PHONY: ci
 ci:
 	@scripts/ci.sh lint irq-lint bench assertions assertions-test assertion-faults signoff-bench \
-	    -- mutant-proofs tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test \
+	    -- mutant-proofs \
+	    -- tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test \
 	    current-density-test crosstalk-test sizes-test density-test
 
 .PHONY: clean
