@@ -4,8 +4,8 @@ Mancos-TSE releases
 Release 1.2 is the Mancos-TSE block that a chip team integrates: release 1.1's top
 ``mancos_tse``, with its four copies of the lane ``tse_lane``, and the interrupt output
 ``irq``, added by a functional ECO on release 1.1's routed top. It is in IHP SG13G2 at
-120 MHz. Release 1.1 (commit ``dbdc767``, runs 22 and 23) is kept below as it was
-released.
+120 MHz. Release 1.2 is commit ``12bbbe4``, signed off by run 27. Release 1.1 (commit
+``dbdc767``, runs 22 and 23) is kept below as it was released.
 
 Release 1.2
 -----------
@@ -52,17 +52,17 @@ release 1.1's files into ``build/handoff-1.1/`` from the same build.
 Sign-off
 ~~~~~~~~
 
-Run 26 cloned commit ``fec7fb5`` beside the project's checkout into an empty build folder
-and ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. The build and the three
-sign-offs took about 3 hours 13 minutes, on a machine shared with a CI run and the ECO's trial sign-off::
+Run 27 cloned commit ``12bbbe4`` beside the project's checkout into an empty build folder
+and ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. It took 3 hours 51 minutes, on a machine shared with a CI run during the lane's sign-off and with the release run during both tops' sign-offs::
 
    SIGNOFF PASS tse_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mancos_tse: 30 passed; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS mancos_tse_irq: 31 passed; not applicable: rebuilt, faults, record
 
-``record`` wrote ``runs/signoff.csv``. ``signoff run --release`` on ``mancos_tse_irq`` has not
-run yet, and the session ended before the release run reached its project checks, so
-release 1.2 is not yet handed over.
+``record`` wrote ``runs/signoff.csv``, with the same figures as run 26. On the same build, ``signoff run
+signoff/mancos_tse_irq.toml --release -j 8 --out build/signoff/irq.release`` gave::
+
+   SIGNOFF PASS mancos_tse_irq: 32 passed; not applicable: rebuilt, faults
 
 The ECO's sign-off froze release 1.1's routed top: placement, pins and their order, the
 outline and the clock tree. The changes that it found are all the ECO's own and are listed
@@ -88,18 +88,20 @@ Worst slacks of the ECO's top by mode and corner, from the sign-off (ns):
      - +19.043 / +0.222
      - +20.337 / +0.100
 
-The project checks of ``make signoff`` passed on the lane and the ECO's top, in the release
-run itself but for the density margins and latency, which passed on the development build
-of the same layout (run 26 gives the checksums): scan shift
-through all 20 chains of the ECO's netlist (chain 17 with 1,361 flops, chain 19 with 91),
-the four-state start with ``irq`` known after reset, flat timing (setup +0.725 ns, hold +0.080 ns over both modes and corners), clock
-insertion and skew (clk_srch insertion 3.151 ns at the slow corner, skew 0.535 ns, ratio skew 0.272 ns), utilization, supply current density, the crosstalk
-estimate (setup +0.206 ns and hold +0.084 ns at the top), density margins (every layer 2 points or more inside, lowest Activ 37.73%) and latency (12 edges).
+The project checks of ``make signoff`` passed on the lane and the ECO's top in the same
+run: scan shift through all 20 chains of the ECO's netlist (chain 17 with 1,361 flops,
+chain 19 with 91), the four-state start with ``irq`` known after reset, flat timing
+(setup +0.725 ns, hold +0.080 ns over both modes and corners), clock insertion and skew (clk_srch insertion 3.151 ns at the slow corner, skew 0.535 ns, ratio skew 0.272 ns), utilization,
+supply current density, the crosstalk estimate (setup +0.206 ns and hold +0.084 ns at the top), density margins
+(every layer 2 points or more inside, lowest Activ 37.73%), latency with the ECO's own patched bench (12 clk_srch edges against 16), and the interrupt's
+reset paths (``rst_n`` to the first synchronizer stage 4.561 ns against 19.650 ns,
+``presetn`` to ``irq`` 3.471 ns against 20 ns, with the test that cuts pclk's period
+failing both).
 
 Before and after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's top (run 26's sign-off of it) against the ECO's top:
+Release 1.1's top against the ECO's top, from the sign-offs of run 27 (equal to run 26's):
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +159,6 @@ Known limits of release 1.2
   the netlist.
 * The sign-off's mutant check drew one mutant in the patched logic (caught). Three
   survivors of that check lie in release 1.1's lane logic.
-* ``make latency`` runs the patched RTL with release 1.1's bench, because the interrupt's
-  tests make the patched bench's simulator model too slow to build for it.
 * The ECO's goals on the size of the change are those of its trial (run 25), and the
   release run met them exactly.
 * The known limits of release 1.1 below still hold, but for the check of the fill, which

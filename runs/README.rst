@@ -252,3 +252,13 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks clean
      - 120 cells added, 222 nets rerouted
+   * - 27
+     - all, release 1.2 from a clean clone of ``12bbbe4`` (smaller bench model, reset
+       paths); ``make signoff --record``, then ``signoff run --release`` on the ECO's top
+     - GDS of all three, SIGNOFF PASS at all three, release run PASS
+     - +0.712 lane, +0.637 ECO top, +0.725 flat
+     - 0
+     - +0.108 lane, +0.100 ECO top, +0.080 flat
+     - none
+     - 0, decks clean
+     - 120 cells added, 222 nets rerouted
