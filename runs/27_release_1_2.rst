@@ -152,5 +152,13 @@ group, and the layout steps with the mutant proofs 1300 s in the other:
    ci: total 1303 s
    19 passed, 0 failed
 
-The mutant proofs then moved into a group of their own (``20560ad``), which no CI run had
-timed when this record was written.
+The mutant proofs then moved into a group of their own (``20560ad``). A clean clone of
+``393227e``, on an idle machine after this run, passed in 706 s:
+
+::
+
+   signoff-bench        pass     682 s
+   mutant-proofs        pass     427 s
+   mancos_tse-place     pass     368 s
+   ci: total 706 s
+   19 passed, 0 failed
