@@ -55,14 +55,6 @@ mancos_tse_keep := *u_gate_*
 
 FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl tools/stage.tcl tools/tools.mk
 
-# Release 1.2's ECO: its build folder, patched sources, functional
-# constraints and views
-IRQ             := $(BUILD)/mancos_tse_irq
-IRQ_SRC         := $(IRQ)/src
-IRQ_SDC         := $(IRQ)/constraints/mancos_tse.func.sdc
-irq_view_files  := $(IRQ)/views/mancos_tse.lef $(foreach corner,$(CORNERS),$(IRQ)/views/mancos_tse_$(corner).lib)
-irq_handoff_sdc := $(foreach mode,$(MODES),$(IRQ)/views/mancos_tse.$(mode).sdc)
-
 .PHONY: help FORCE
 FORCE:
 
@@ -230,22 +222,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
 
-# Hand-off views
-# make handoff gives release 1.2: the lane of release 1.1 and the ECO's
-# top, with the assertion results of the patched bench. make handoff-1.1
-# gives release 1.1 from the same build.
+# Hand-off views of both levels, with the assertion results of the bench
 HANDOFF := $(BUILD)/handoff
-HANDOFF_NAME = $(if $(filter mancos_tse_irq,$(CHECK_TOP)),handoff,handoff-1.1)
-.PHONY: handoff handoff-1.1 irq-assertions
+.PHONY: handoff
 handoff_files = $(BUILD)/$(1)/final.gds $(call view_files,$(1)) $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc)
 
-# $(1) hand-off folder, $(2) pairs of level and build folder, $(3) assertion results
-define copy_handoff
-	@mkdir -p $(1)
-	@cp $(3) $(1)/
-	@for pair in $(2); do \
-	    level=$${pair%%:*}; source=$(BUILD)/$${pair##*:}; \
-	    dir=$(1)/$$level; \
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@$(MAKE) --no-print-directory bench assertions
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/mancos_tse/assertions.rpt $(HANDOFF)/
+	@for level in $(LEVELS); do \
+	    source=$(BUILD)/$$level; \
+	    dir=$(HANDOFF)/$$level; \
 	    rm -rf $$dir; \
 	    mkdir -p $$dir; \
 	    cp $$source/final.gds $$dir/$$level.gds; \
@@ -254,19 +242,6 @@ define copy_handoff
 	    cp $(foreach mode,$(MODES),$$source/views/$$level.$(mode).sdc) $$dir/; \
 	    echo "handoff: $$level from $$source in $$dir"; \
 	done
-endef
-
-handoff: $(call handoff_files,tse_lane) $(IRQ)/final.gds $(irq_view_files) $(irq_handoff_sdc)
-	@$(MAKE) --no-print-directory irq-bench irq-assertions
-	$(call copy_handoff,$(HANDOFF),tse_lane:tse_lane mancos_tse:mancos_tse_irq,$(IRQ)/assertions.rpt)
-
-handoff-1.1: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	@$(MAKE) --no-print-directory bench assertions
-	$(call copy_handoff,$(BUILD)/handoff-1.1,tse_lane:tse_lane mancos_tse:mancos_tse,$(BUILD)/mancos_tse/assertions.rpt)
-
-irq-assertions:
-	@$(STEP) mancos_tse_irq assertions tclsh scripts/assertion_report.tcl designs/mancos_tse_irq.json \
-	    $(IRQ)/bench.log $(IRQ)/assertions.rpt
 
 # Both levels, lane first
 .PHONY: synth floorplan pdn place images
@@ -306,12 +281,12 @@ assertion-faults:
 	@grep -h "^  \|^PASS\|^FAIL\|^assertion_faults: .* passed" $(BUILD)/mancos_tse/assertion_faults.log
 
 # Sign-off checks of the sources, the bench, its coverage and mutants,
-# both levels and the ECO's patched sources
+# both levels
 .PHONY: signoff-bench
-# The three configurations run side by side, four threads each, and each
+# The configurations run side by side, four threads each, and each
 # log is printed when all have ended.
 BENCH_CORES ?= 4
-signoff-bench: $(IRQ_SRC)/applied
+signoff-bench:
 	@status=0; \
 	mkdir -p build/signoff; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -322,30 +297,28 @@ signoff-bench: $(IRQ_SRC)/applied
 	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.bench.log; done; \
 	exit $$status
 
-# Whole sign-off from the sources: the lane, release 1.1's top and the
-# ECO's top, one at a time, then the project's own checks on the lane and
-# the ECO's top
+# Whole sign-off from the sources: the lane and the top, one at a time,
+# then the project's own checks on both
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
-SIGNOFF_CONFIGS := tse_lane mancos_tse mancos_tse_irq
-IRQ_CHECKS := CHECK_TOP=mancos_tse_irq
+SIGNOFF_CONFIGS := tse_lane mancos_tse
 
 .PHONY: signoff
-signoff: handoff handoff-1.1 $(IRQ)/1_synth.v
+signoff: handoff
 	@status=0; \
-	$(MAKE) views-check $(IRQ_CHECKS) || status=1; \
-	$(MAKE) views-check-test $(IRQ_CHECKS) || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-test || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) gatesim GATE_STAGE=final $(IRQ_CHECKS) || status=1; \
-	$(MAKE) flat-timing $(IRQ_CHECKS) || status=1; \
-	$(MAKE) clock-tree $(IRQ_CHECKS) || status=1; \
-	$(MAKE) utilization $(IRQ_CHECKS) || status=1; \
-	$(MAKE) current-density $(IRQ_CHECKS) || status=1; \
-	$(MAKE) crosstalk $(IRQ_CHECKS) || status=1; \
-	$(MAKE) density $(IRQ_CHECKS) || status=1; \
-	$(MAKE) latency LATENCY_DESIGN=designs/mancos_tse_irq.json || status=1; \
+	$(MAKE) gatesim GATE_STAGE=final || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) utilization || status=1; \
+	$(MAKE) current-density || status=1; \
+	$(MAKE) crosstalk || status=1; \
+	$(MAKE) density || status=1; \
+	$(MAKE) latency || status=1; \
 	$(MAKE) reset-paths || status=1; \
 	$(MAKE) reset-paths-test || status=1; \
 	exit $$status
@@ -391,7 +364,7 @@ check-floorplan: $(BUILD)/tse_lane/7_place_detail.def $(BUILD)/mancos_tse/7_plac
 # side by side.
 .PHONY: ci
 ci:
-	@scripts/ci.sh lint irq-lint bench assertions assertions-test assertion-faults signoff-bench \
+	@scripts/ci.sh lint bench assertions assertions-test assertion-faults signoff-bench \
 	    -- mutant-proofs \
 	    -- tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test \
 	    current-density-test crosstalk-test sizes-test density-test
@@ -402,12 +375,8 @@ clean:
 
 # Gate-level simulations of the placed netlists: scan shift through every
 # chain, and a four-state start of the top with its lanes
-# CHECK_TOP names the top's build folder that the checks of the routed
-# top read: mancos_tse for release 1.1, mancos_tse_irq for the ECO's top.
-CHECK_TOP ?= mancos_tse
-CHECK_LEVELS = tse_lane $(CHECK_TOP)
-check_sdc_dir = $(if $(filter mancos_tse_irq,$(CHECK_TOP)),$(IRQ)/constraints,constraints)
-xprop_args = $(if $(filter mancos_tse_irq,$(CHECK_TOP)),--irq)
+CHECK_TOP := mancos_tse
+CHECK_LEVELS := $(LEVELS)
 
 GATE_STAGE ?= 7_place_detail
 gate_lane := $(BUILD)/tse_lane/$(GATE_STAGE).v
@@ -418,7 +387,7 @@ gatesim: $(BUILD)/tse_lane/$(GATE_STAGE).def $(BUILD)/$(CHECK_TOP)/$(GATE_STAGE)
 	@$(STEP) tse_lane scan_shift $(PYTHON) tests/scan/run_scan.py $(gate_lane)
 	@$(STEP) $(CHECK_TOP) scan_shift $(PYTHON) tests/scan/run_scan.py $(gate_top) $(gate_lane)
 	@$(STEP) $(CHECK_TOP) xprop $(PYTHON) tests/xprop/run_xprop.py $(gate_top) $(gate_lane) \
-	    --work $(BUILD)/$(CHECK_TOP)/xprop $(xprop_args)
+	    --work $(BUILD)/$(CHECK_TOP)/xprop
 	@$(STEP) tse_lane scan_shift_test $(PYTHON) tests/scan/test_scan_check.py $(gate_lane)
 	@$(STEP) $(CHECK_TOP) xprop_test $(PYTHON) tests/xprop/test_xprop_check.py $(gate_top) $(gate_lane)
 
@@ -427,10 +396,10 @@ gatesim: $(BUILD)/tse_lane/$(GATE_STAGE).def $(BUILD)/$(CHECK_TOP)/$(GATE_STAGE)
 FLAT_MODES   := func scan_shift
 FLAT_CORNERS := slow fast
 flat_inputs = TOP_NETLIST=$(BUILD)/$(CHECK_TOP)/final.v TOP_SPEF=$(BUILD)/$(CHECK_TOP)/views/mancos_tse_$(1).spef \
-    LANE_NETLIST=$(BUILD)/tse_lane/final.v LANE_SPEF=$(BUILD)/tse_lane/views/tse_lane_$(1).spef SDC_DIR=$(check_sdc_dir)
+    LANE_NETLIST=$(BUILD)/tse_lane/final.v LANE_SPEF=$(BUILD)/tse_lane/views/tse_lane_$(1).spef SDC_DIR=constraints
 
 .PHONY: flat-timing clock-tree utilization measure-test
-routed_views = $(call view_files,tse_lane) $(if $(filter mancos_tse_irq,$(CHECK_TOP)),$(irq_view_files),$(call view_files,mancos_tse))
+routed_views = $(foreach level,$(LEVELS),$(call view_files,$(level)))
 flat-timing: $(routed_views)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
@@ -456,7 +425,7 @@ clock-tree: $(routed_views)
 utilization: $(BUILD)/tse_lane/final.def $(BUILD)/$(CHECK_TOP)/final.def
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
-	    $(STEP) $$level utilization env LEVEL=$${level%_irq} LAYOUT_DEF=$(BUILD)/$$level/final.def \
+	    $(STEP) $$level utilization env LEVEL=$$level LAYOUT_DEF=$(BUILD)/$$level/final.def \
 	        $(call measure_run,scripts/utilization.tcl) || status=1; \
 	done; \
 	grep -h "^PASS\|^FAIL\|^note" $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/utilization.log); \
@@ -494,7 +463,7 @@ sizes: $(foreach level,$(LEVELS),$(SIZE_BUILD)/$(level)/final.def) $(mancos_tse_
 	        --level $$level --glue $$glue --report $(BUILD)/$$level/units.rpt; \
 	    $(STEP) $$level layout_count $(PYTHON) scripts/cell_counts.py layout --lef $$lef \
 	        --synth $(SIZE_BUILD)/$$level/1_synth.v --def $(SIZE_BUILD)/$$level/final.def \
-	        --report $(BUILD)/$$level/layout_cells.rpt; \
+	        --report $(BUILD)/$$level/layout_cells.rpt \
 	    echo "sizes: $$level units at synthesis"; cat $(BUILD)/$$level/units.rpt; \
 	    echo "sizes: $$level cells after layout"; cat $(BUILD)/$$level/layout_cells.rpt; \
 	done
@@ -511,7 +480,7 @@ current-density:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	    $(STEP) $$level current_density tclsh scripts/current_density.tcl $(TECH_LEF) \
-	        build/signoff/$$level/ir $${level%_irq} $(BUILD)/$$level/final.def || status=1; \
+	        build/signoff/$$level/ir $$level $(BUILD)/$$level/final.def || status=1; \
 	done; \
 	grep -h "^PASS\|^FAIL" $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/current_density.log); \
 	exit $$status
@@ -529,15 +498,14 @@ DENSITY_DECK   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_MARGIN ?= 2.0
 tse_lane_density_skip   := TopMetal2
 mancos_tse_density_skip :=
-mancos_tse_irq_density_skip :=
 .PHONY: density density-test
 density: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final.gds)
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),rm -rf $(BUILD)/$(level)/density; \
-	    $(STEP) $(level) density_deck $(PYTHON) $(DENSITY_DECK) --path=$(BUILD)/$(level)/final.gds --topcell=$(level:_irq=) \
+	    $(STEP) $(level) density_deck $(PYTHON) $(DENSITY_DECK) --path=$(BUILD)/$(level)/final.gds --topcell=$(level) \
 	        --density_only --density_thr=$(THREADS) --run_dir=$(BUILD)/$(level)/density \
 	        || echo "density: $(level) under a window of the kit's deck, judged below"; \
-	    $(PYTHON) scripts/density_margin.py $(level:_irq=) $(BUILD)/$(level)/density/final_$(level:_irq=)_density.log \
+	    $(PYTHON) scripts/density_margin.py $(level) $(BUILD)/$(level)/density/final_$(level)_density.log \
 	        $(DENSITY_MARGIN) $($(level)_density_skip) | tee $(BUILD)/$(level)/density.rpt || status=1; ) \
 	exit $$status
 
@@ -551,12 +519,10 @@ COUPLING ?= 2
 crosstalk: $(routed_views)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
-	    sdc_dir=constraints; \
-	    if [ $$level = mancos_tse_irq ]; then sdc_dir=$(IRQ)/constraints; fi; \
 	    for mode in $(FLAT_MODES); do \
 	        for corner in $(FLAT_CORNERS); do \
 	            $(STEP) $$level crosstalk_$${mode}_$$corner env COUPLING=$(COUPLING) CORNER=$$corner MODE=$$mode \
-	                LEVEL=$${level%_irq} BUILD_DIR=$(BUILD)/$$level SDC=$$sdc_dir/$${level%_irq}.$$mode.sdc \
+	                LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC=constraints/$$level.$$mode.sdc \
 	                REPORT=$(BUILD)/$$level/crosstalk/$$mode.$$corner.rpt \
 	                $(call crosstalk_run,scripts/crosstalk_estimate.tcl) || status=1; \
 	        done; \
@@ -569,22 +535,21 @@ crosstalk-test: $(call view_files,tse_lane)
 	@$(STEP) tse_lane crosstalk_test env TIMING_COMMAND="$(call crosstalk_run,scripts/crosstalk_estimate.tcl)" \
 	    tclsh scripts/crosstalk_estimate_test.tcl $(BUILD)/tse_lane $(BUILD)/tse_lane/crosstalk_test
 
-# Reset assertion paths of the interrupt on the ECO's routed top, at the
+# Reset assertion paths of the interrupt on the routed top, at the
 # slow corner with the clear arcs timed (design review, row I4), and the
 # check's own test with pclk's period cut in a copy of the constraints
-RESET_PATH_TOP := mancos_tse_irq
-reset_path_inputs = $(call flat_inputs,slow) TOP_NETLIST=$(BUILD)/$(RESET_PATH_TOP)/final.v \
-    TOP_SPEF=$(BUILD)/$(RESET_PATH_TOP)/views/mancos_tse_slow.spef
+RESET_PATH_TOP := mancos_tse
+reset_path_inputs = $(call flat_inputs,slow)
 .PHONY: reset-paths reset-paths-test
-reset-paths: $(call view_files,tse_lane) $(irq_view_files)
-	@$(STEP) $(RESET_PATH_TOP) reset_paths env CORNER=slow $(reset_path_inputs) SDC_DIR=$(IRQ)/constraints \
+reset-paths: $(routed_views)
+	@$(STEP) $(RESET_PATH_TOP) reset_paths env CORNER=slow $(reset_path_inputs) \
 	    REPORT=$(BUILD)/$(RESET_PATH_TOP)/reset_paths/slow.rpt $(call measure_run,scripts/reset_paths.tcl)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/$(RESET_PATH_TOP)/reset_paths.log
 
-reset-paths-test: $(call view_files,tse_lane) $(irq_view_files)
+reset-paths-test: $(routed_views)
 	@$(STEP) $(RESET_PATH_TOP) reset_paths_test env $(reset_path_inputs) \
 	    TIMING_COMMAND="$(call measure_run,scripts/reset_paths.tcl)" \
-	    tclsh scripts/reset_paths_test.tcl $(IRQ)/constraints $(BUILD)/$(RESET_PATH_TOP)/reset_paths_test
+	    tclsh scripts/reset_paths_test.tcl constraints $(BUILD)/$(RESET_PATH_TOP)/reset_paths_test
 	@grep -h "^PASS\|^FAIL" $(BUILD)/$(RESET_PATH_TOP)/reset_paths_test.log
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_place_detail.spef): $(BUILD)/%/7_place_detail.spef: $(BUILD)/%/7_place_detail.def scripts/placed_parasitics.tcl
@@ -609,15 +574,15 @@ VIEWS_BUILD ?= $(BUILD)
 views-check:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
-	    $(STEP) $$level views_check env VIEWS_COMMAND="$(measure_command)" tclsh scripts/views_check.tcl $${level%_irq} \
-	        $(VIEWS_BUILD)/$(HANDOFF_NAME)/$${level%_irq} $(VIEWS_BUILD)/$$level/final.def $(BUILD)/$$level || status=1; \
+	    $(STEP) $$level views_check env VIEWS_COMMAND="$(measure_command)" tclsh scripts/views_check.tcl $$level \
+	        $(VIEWS_BUILD)/handoff/$$level $(VIEWS_BUILD)/$$level/final.def $(BUILD)/$$level || status=1; \
 	done; \
 	grep -h "^FAIL\|^views_check .* passed" $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/views_check.log); \
 	exit $$status
 
 views-check-test:
 	@$(STEP) $(CHECK_TOP) views_check_test env VIEWS_COMMAND="$(measure_command)" tclsh scripts/views_check_test.tcl mancos_tse \
-	    $(VIEWS_BUILD)/$(HANDOFF_NAME)/mancos_tse $(VIEWS_BUILD)/$(CHECK_TOP)/final.def $(BUILD)/$(CHECK_TOP)/views_check_test
+	    $(VIEWS_BUILD)/handoff/mancos_tse $(VIEWS_BUILD)/$(CHECK_TOP)/final.def $(BUILD)/$(CHECK_TOP)/views_check_test
 	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/$(CHECK_TOP)/views_check_test.log
 
 # Worst paths of the last sign-off and flat timing, for the run records
@@ -637,103 +602,3 @@ latency:
 	@$(STEP) mancos_tse latency $(PYTHON) tests/latency/run_latency.py --build $(BUILD)/latency \
 	    --design $(LATENCY_DESIGN) --bench-design $(LATENCY_BENCH)
 	@tail -n 12 $(BUILD)/mancos_tse/latency.log
-
-# Release 1.2: interrupt by functional ECO on release 1.1's routed top
-# The patches in eco/irq apply to a copy of the sources in the build
-# folder, so that release 1.1's sources stay as they are.
-IRQ_PATCHES := $(wildcard eco/irq/*.patch)
-irq_inputs := $(sort $(wildcard rtl/*) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard model/*.py)) $(IRQ_PATCHES)
-
-$(eval $(call signature,$(IRQ)/src.sig,$(irq_inputs)))
-$(IRQ_SRC)/applied: $(IRQ)/src.sig
-	@rm -rf $(IRQ_SRC)
-	@mkdir -p $(IRQ_SRC)/tests
-	@cp -r rtl tb model $(IRQ_SRC)/
-	@cp -r tests/cases $(IRQ_SRC)/tests/
-	@for patch in $(IRQ_PATCHES); do \
-	    echo "irq: applying $$patch"; \
-	    patch -p1 --no-backup-if-mismatch -s -d $(IRQ_SRC) < $$patch; \
-	done
-	@touch $@
-
-.PHONY: irq-src irq-bench irq-lint
-irq-src: $(IRQ_SRC)/applied
-
-irq-bench: $(IRQ_SRC)/applied
-	@$(STEP) mancos_tse_irq bench tclsh tools/bench.tcl designs/mancos_tse_irq.json $(IRQ_RUNS)
-
-irq-lint: $(IRQ_SRC)/applied
-	@$(STEP) mancos_tse_irq lint $(call lint_run,mancos_tse,$(call design_field,mancos_tse_irq,files),$(call design_field,mancos_tse_irq,inc))
-
-# Constraints of the ECO's modes: release 1.1's, with the addition of
-# eco/irq for the functional mode
-$(IRQ)/constraints/mancos_tse.func.sdc: constraints/mancos_tse.func.sdc eco/irq/mancos_tse.func.sdc
-	@mkdir -p $(@D)
-	@cat $^ > $@
-
-$(IRQ)/constraints/mancos_tse.scan_shift.sdc: constraints/mancos_tse.scan_shift.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
-
-# Synthesis of the patched RTL, for the equivalence of the ECO's netlist
-irq_rtl = $(call design_field,mancos_tse_irq,files)
-irq_inc = $(call design_field,mancos_tse_irq,inc)
-$(eval $(call signature,$(IRQ)/1_synth.sig,$(IRQ_SRC)/applied $(IRQ_SDC) $(mancos_tse_box_views) tools/synth.tcl tools/tools.mk))
-$(IRQ)/1_synth.v: $(IRQ)/1_synth.sig
-	@$(STEP) mancos_tse_irq 1_synth $(call synth_run,mancos_tse,$(IRQ)/synth,$(IRQ_SDC),$(irq_rtl),$(irq_inc),$(mancos_tse_boxes),$(mancos_tse_box_views),$(mancos_tse_keep))
-	@cp $(IRQ)/synth/synth.v $@
-
-.PHONY: irq-synth
-irq-synth: $(IRQ)/1_synth.v
-
-# ECO stage on release 1.1's routed top
-IRQ_START := $(BUILD)/mancos_tse/final.odb
-$(eval $(call signature,$(IRQ)/eco.sig,$(BUILD)/mancos_tse/final.def $(BUILD)/mancos_tse/6_scan_chains.rpt $(IRQ_SDC) $(IRQ)/constraints/mancos_tse.scan_shift.sdc $(mancos_tse_corner_views) flow/eco_irq.tcl flow/stages.tcl $(mancos_tse_settings) $(FLOW_COMMON)))
-$(IRQ)/final.def: $(IRQ)/eco.sig
-	@COUPLING=$(COUPLING) ECO_START=$(IRQ_START) ECO_START_CHAINS=$(BUILD)/mancos_tse/6_scan_chains.rpt \
-	    $(STEP) mancos_tse_irq eco $(call pnr_run,eco,flow/eco_irq.tcl,mancos_tse,$(IRQ),$(IRQ_SDC))
-	@cat $(IRQ)/eco_timing.rpt
-
-.PHONY: irq-eco
-irq-eco: $(IRQ)/final.def
-
-# Layout stream, views and hand-off constraints of the ECO's top
-# The top keeps its name, so its views are written as mancos_tse's in the
-# ECO's own folder.
-$(eval $(call signature,$(IRQ)/final_gds.sig,$(IRQ)/final.def $(mancos_tse_block_gds) flow/merge_gds.py))
-$(IRQ)/final.gds: $(IRQ)/final_gds.sig
-	@$(STEP) mancos_tse_irq merge_gds env DESIGN=mancos_tse MERGE_DEF=$(IRQ)/final.def \
-	    MERGE_VIEWS=$(IRQ)/final_layouts.txt MERGE_GDS=$@ klayout -zz -r flow/merge_gds.py
-
-$(IRQ)/views/views.sdc: $(IRQ_SDC)
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
-
-$(eval $(call signature,$(IRQ)/views/views.sig,$(IRQ)/final.def $(IRQ)/views/views.sdc $(mancos_tse_corner_views) flow/views.tcl $(mancos_tse_settings) $(FLOW_COMMON)))
-$(irq_view_files) &: $(IRQ)/views/views.sig
-	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(STEP) mancos_tse_irq views_$$corner $(call pnr_run,views,flow/views.tcl,mancos_tse,$(IRQ),$(IRQ)/views/views.sdc); \
-	done
-
-$(eval $(call signature,$(IRQ)/views/handoff_sdc.sig,$(IRQ)/final.def $(irq_view_files) $(IRQ_SDC) $(IRQ)/constraints/mancos_tse.scan_shift.sdc flow/handoff_sdc.tcl $(mancos_tse_settings) $(FLOW_COMMON)))
-$(irq_handoff_sdc) &: $(IRQ)/views/handoff_sdc.sig
-	@for mode in $(MODES); do \
-	    MODE=$$mode $(STEP) mancos_tse_irq handoff_sdc_$$mode $(call sdc_run,mancos_tse,$(IRQ),$(IRQ)/constraints/mancos_tse.$$mode.sdc); \
-	done
-
-# Pictures of the ECO's routed top, whole and around the change
-IRQ_IMAGE_AREA := 1350 1600 2250 1939.14
-doc/images/mancos_tse_irq_routed.png: $(IRQ)/final.def flow/image.tcl
-	@$(STEP) mancos_tse_irq routed_image env QT_QPA_PLATFORM=offscreen LEVEL=mancos_tse IMAGE_DEF=$< IMAGE_PNG=$@ \
-	    openroad -exit -no_splash flow/image.tcl
-
-doc/images/mancos_tse_irq_change.png: $(IRQ)/final.def flow/image.tcl
-	@$(STEP) mancos_tse_irq change_image env QT_QPA_PLATFORM=offscreen LEVEL=mancos_tse IMAGE_DEF=$< IMAGE_PNG=$@ \
-	    IMAGE_AREA="$(IRQ_IMAGE_AREA)" openroad -exit -no_splash flow/image.tcl
-
-.PHONY: irq-images
-irq-images: doc/images/mancos_tse_irq_routed.png doc/images/mancos_tse_irq_change.png
-
-.PHONY: irq-finish irq-views
-irq-finish: $(IRQ)/final.def $(IRQ)/final.gds
-irq-views: $(irq_view_files) $(irq_handoff_sdc)

@@ -58,7 +58,7 @@ set_output_delay {*}$match_clock -min 0.0 [get_ports {match_valid match_data*}]
 
 # APB
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set apb_clock [at_mean_arrival pclk]
 set_input_delay {*}$apb_clock -max 10.0 $apb_inputs
 set_input_delay {*}$apb_clock -min 0.0 $apb_inputs

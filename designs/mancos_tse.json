@@ -4,6 +4,7 @@
     "rtl/tse_clock_mux.v",
     "rtl/tse_clock_gate.v",
     "rtl/tse_sync.v",
+    "rtl/tse_sync_clear.v",
     "rtl/tse_reset_sync.v",
     "rtl/tse_clkrst.v",
     "rtl/tse_fill_port.v",

@@ -36,6 +36,7 @@
     "files": [
       "rtl/tse_clock_mux.v",
       "rtl/tse_sync.v",
+      "rtl/tse_sync_clear.v",
       "rtl/tse_reset_sync.v",
       "rtl/tse_clkrst.v",
       "rtl/tse_fill_port.v",

@@ -4,8 +4,11 @@ Mancos-TSE integration notes
 Mancos-TSE is delivered as one hardened block, ``mancos_tse``, which holds four copies of
 the hardened lane ``tse_lane``. You place it as a black box from its abstract and time it
 from its Liberty views. The ports and registers are specified in ``doc/interface.rst`` and
-the design in ``doc/plan.rst``. Figures here come from the release run, run 22 in ``runs/``, unless a row names
-another run.
+the design in ``doc/plan.rst``. Figures here are those of release 1.2, which is release
+1.1's layout with the interrupt. They come from release 1.1's release run (run 22 in
+``runs/``) unless a row names another run, and the interrupt's from release 1.2's (run 27).
+Release 1.3 derives both outlines again, so its die, pin positions and chain lengths will
+differ from the figures below.
 
 Hand-off files
 --------------
@@ -69,9 +72,8 @@ Outline and pins
    * - East edge
      - Match port (``match_*``) and ``phase_match``, on Metal3 and Metal5
    * - North edge
-     - APB (``apb_*``, with ``irq`` between ``apb_pwdata[26]`` and ``apb_pwdata[27]`` in
-       release 1.2), then clocks, resets and ``phase_sync`` at the centre, then the test
-       ports, on Metal4 and Metal2
+     - APB (``apb_*`` and ``irq``), then clocks, resets and ``phase_sync`` at the centre,
+       then the test ports, on Metal4 and Metal2
 
 The fill pins run from y = 942 um to 1,588 um on the west edge, level with lane 0's fill
 inputs, with ``fill_ready`` and ``phase_fill`` just above them. The match pins run from
@@ -160,9 +162,9 @@ both resets.
 Interrupt
 ---------
 
-Release 1.2 adds the output ``irq``, an active-high level that asks the control processor
-to read ``IRQ_STATUS`` (``doc/interface.rst``, section "Interrupt (release 1.2)"). Connect it
-to a level-sensitive input of the chip's interrupt controller.
+``irq`` is an active-high level that asks the control processor to read ``IRQ_STATUS``
+(``doc/interface.rst``, section "Interrupt"). Connect it to a level-sensitive input of the
+chip's interrupt controller.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +173,14 @@ to a level-sensitive input of the chip's interrupt controller.
    * - Item
      - Value
    * - Pin
-     - North edge, Metal4, x = 2,166.72 um, in the gap between ``apb_pwdata[26]`` and
-       ``apb_pwdata[27]``. No other pin moved from release 1.1.
+     - North edge, within the span of the APB pins. In release 1.2 it is on Metal4 at
+       x = 2,166.72 um, between ``apb_pwdata[26]`` and ``apb_pwdata[27]``.
    * - Driver
-     - A pclk register through an output buffer (``sg13g2_buf_1``)
+     - A pclk register through an output buffer (``sg13g2_buf_1`` in release 1.2)
    * - Budget in func
-     - 10 ns output delay and 0 ns minimum from pclk's mean register clock arrival, as the
-       APB outputs (``eco/irq/mancos_tse.func.sdc``, carried in the hand-off constraints)
+     - 10 ns output delay and 0 ns minimum from pclk's mean register clock arrival, in the
+       APB output group of ``constraints/mancos_tse.func.sdc`` and so in the hand-off
+       constraints
    * - Budget in scan_shift
      - 16 ns and 0 ns from scan_clk's mean arrival, as every other output
    * - Reset
@@ -185,8 +188,8 @@ to a level-sensitive input of the chip's interrupt controller.
        edge. After ``presetn`` is released it returns to the masked level by the sixth pclk
        edge.
    * - Test
-     - The pin register is on chain 19, so ``irq`` toggles while the chains shift. Mask it
-       in the interrupt controller while ``test_mode`` is high.
+     - The pin register is on the pclk chain (19), so ``irq`` toggles while the chains
+       shift. Mask it in the interrupt controller while ``test_mode`` is high.
 
 A cause raises ``irq`` at most two clk_srch cycles and four pclk cycles after the
 ``STATUS`` bit that it follows, and a clearing write lowers it by the second pclk edge
@@ -228,10 +231,10 @@ lane k and chains 16 to 19 through the top.
      - 1,345 each
      - clk_srch
    * - 17
-     - 1,361 (16 of them the interrupt's, in release 1.2)
+     - 1,361 (16 of them the interrupt's)
      - clk_srch
    * - 19
-     - 91 (3 of them the interrupt's, in release 1.2)
+     - 91 (3 of them the interrupt's)
      - pclk
 
 One load of the longest chain takes 1,968 scan_clk cycles, 78.7 us at 25 MHz. Hold

@@ -1,7 +1,8 @@
 Mancos-TSE interface
 ====================
 
-Mancos-TSE is seen from outside through five port groups and one APB3 register block.
+Mancos-TSE is seen from outside through five port groups, an interrupt output and one APB3
+register block.
 This document gives every port and register, and the outcome wherever two requests can
 meet on one resource. The trace format, the clocking and the internal units are in the
 design plan (``doc/plan.rst``).
@@ -126,6 +127,12 @@ Top-level ports (``mancos_tse``)
      - 1 each
      - pclk
      - Transfer end and error response.
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - Interrupt request, active-high level (see `Interrupt`_). North edge, within the
+       span of the APB pins, on their layers. Low while ``presetn`` is low.
    * - ``scan_clk``
      - in
      - 1
@@ -296,6 +303,18 @@ addresses of 32-bit registers.
      - RO
      - 0
      - Result words written in this window.
+   * - 0x024
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``DONE_IRQ``: set when ``STATUS.DONE`` goes from 0 to 1. [4:1] ``ERROR_IRQ``:
+       bit 1+k is set when ``STATUS.LANE_ERROR`` bit k goes from 0 to 1. A bit stays set
+       until software writes 1 to it; writing 0 leaves it as it is.
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0] one enable for each bit of ``IRQ_STATUS``.
    * - 0x040 + 16r
      - ``RULE_A_SEL``\ *r*
      - RW
@@ -433,56 +452,13 @@ handshake has seen its request line low.
 ``presetn`` alone resets the APB side. The search domain keeps its registers and any window
 runs on. While ``presetn`` is low ``apb_pready`` is low.
 
-Interrupt (release 1.2)
------------------------
+Interrupt
+---------
 
-Release 1.2 adds one output and two registers, so that the control processor learns of a
-finished window or a lane's format error without polling ``STATUS``. Release 1.1 has none
-of them: there ``0x024`` and ``0x028`` are unlisted addresses and end with PSLVERR. Release
-1.2 is a functional change made on release 1.1's routed top (``doc/plan.rst``, section
-"Release 1.2 ECO"); the lane does not change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 6 6 12 58
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Function
-   * - ``irq``
-     - out
-     - 1
-     - pclk
-     - Interrupt request, active-high level. Launched by a pclk register through an output
-       buffer. North edge, inside the span of the APB pins, on their layers. Low while
-       ``presetn`` is low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 8 12 54
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x024
-     - ``IRQ_STATUS``
-     - RW1C
-     - 0
-     - [0] ``DONE_IRQ``: set when ``STATUS.DONE`` goes from 0 to 1. [4:1] ``ERROR_IRQ``:
-       bit 1+k is set when ``STATUS.LANE_ERROR`` bit k goes from 0 to 1. A bit stays set
-       until software writes 1 to it; writing 0 leaves it as it is.
-   * - 0x028
-     - ``IRQ_ENABLE``
-     - RW
-     - 0
-     - [4:0] one enable for each bit of ``IRQ_STATUS``.
-
-``irq`` is high while any bit is set in both registers: ``|(IRQ_STATUS & IRQ_ENABLE)``.
-Bits [31:5] of both registers read 0 and ignore writes.
+``irq`` tells the control processor that a window has finished or that a lane has seen a
+format error, so that it need not poll ``STATUS``. It is high while any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``: ``|(IRQ_STATUS & IRQ_ENABLE)``. Bits [31:5] of both
+registers read 0 and ignore writes.
 
 Both registers are search-side registers on clk_srch, beside ``STATUS``, and are reset by
 ``rst_n`` alone. They may be read and written while a window runs: an access to either never
@@ -576,9 +552,9 @@ Where interrupt requests meet
      - Served as any search-side access in that cycle (see "Resets"): after ``rst_n`` it
        reads 0; after ``presetn`` it reads the kept bits.
    * - Scan shift (``test_mode`` and ``scan_en`` high)
-     - The new registers are on the scan chains; their content after shift is the chain's,
-       and ``irq`` follows the pin register, so it toggles while the chains shift. The
-       chip's interrupt controller must ignore ``irq`` while ``test_mode`` is high. A
+     - The interrupt's registers are on the scan chains, and their content after shift is
+       the chain's. ``irq`` follows the pin register, so it toggles while the chains shift.
+       The chip's interrupt controller must ignore ``irq`` while ``test_mode`` is high. A
        functional reset follows before use.
 
 Firmware's handler

@@ -159,7 +159,7 @@ Clocks, modes and resets
    * - pclk
      - 20.0
      - pin, asynchronous
-     - APB registers
+     - APB registers, interrupt synchronizer and pin register
    * - scan_clk
      - 40.0
      - pin, scan shift only
@@ -209,7 +209,8 @@ the gate's enable path.
 A reset of one domain alone leaves the other running (see the interface's Resets section).
 No port accepts a transfer while the logic behind it is in reset: ``fill_ready`` and
 ``match_valid`` are low during ``rst_n``, ``apb_pready`` is low during ``presetn``, and an APB
-access that needs the search domain during ``rst_n`` ends with PSLVERR.
+access that needs the search domain during ``rst_n`` ends with PSLVERR. ``irq`` is low while
+``presetn`` is low.
 
 Modes
 ~~~~~
@@ -264,11 +265,13 @@ Data flow and units
    * - ``tse_apb_regs``
      - top
      - pclk
-     - APB3 slave, request and acknowledge handshake to the search domain
+     - APB3 slave, request and acknowledge handshake to the search domain, interrupt
+       synchronizer and pin register
    * - ``tse_cfg_bus``
      - top
      - clk_srch
-     - register decode, top registers, broadcast of lane configuration
+     - register decode, top registers, interrupt registers and level, broadcast of lane
+       configuration
    * - ``tse_merge``
      - top
      - clk_srch
@@ -552,6 +555,88 @@ FIFO depths
      - 16
      - covers the host DMA block's pauses at quarter rate
 
+Interrupt
+---------
+
+The output ``irq`` tells the control processor that a window has finished or that a lane
+has seen a format error, so that it need not poll ``STATUS``, whose every read crosses to
+the search domain and back (about eight pclk cycles). ``doc/interface.rst`` (section
+"Interrupt") specifies the pin, the registers ``IRQ_STATUS`` and ``IRQ_ENABLE``, and every
+bound from a cause or a clear to the pin.
+
+Registers
+~~~~~~~~~
+
+The configuration bus (``u_cfg_bus``, clk_srch, search reset) holds the interrupt's
+registers beside ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register
+     - Bits
+     - Job
+   * - ``irq_status``
+     - 5
+     - ``IRQ_STATUS`` (word 9, byte offset 0x024): set by a cause, cleared by a write of 1
+   * - ``irq_enable``
+     - 5
+     - ``IRQ_ENABLE`` (word 10, byte offset 0x028)
+   * - ``done_seen``, ``lane_error_seen``
+     - 1, 4
+     - ``done`` and ``lane_error_q`` as the edge before took them
+   * - ``irq_level``
+     - 1
+     - the masked level ``|(irq_status & irq_enable)``
+
+A cause is a step from 0 to 1 of a ``STATUS`` register against its copy in ``done_seen`` or
+``lane_error_seen``. A trial that took the step from the register's next state instead put
+two gates behind the window-end logic, and that path missed setup by 0.129 ns at the slow
+corner, so the copies keep every cause gate off the paths into ``STATUS``. A cause wins over
+a clearing write to the same bit. The two words are decoded from ``req_addr`` and answered
+through ``rdata`` and ``err`` like every other word, but neither is a configuration word, so
+both may be written while a window runs.
+
+The APB side (``u_apb_regs``, pclk, APB reset) holds the synchronizer ``u_sync_irq`` and the
+pin register ``irq``. The synchronizer is ``tse_sync_clear``, the two-stage synchronizer of
+``rtl/tse_sync.v`` with an asynchronous clear. The pin register drives ``irq`` through an
+output buffer, like every other output, and the pin stands on the north edge within the
+span of the APB pins, on their layers. The interrupt holds 19 flops, 16 of them on
+clk_srch. They are scan flops stitched with the other flops of their clock root, so the
+pin register is on the pclk chain and ``irq`` toggles while the chains shift.
+
+Crossing and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_cfg_bus.irq_level`` crosses to pclk through ``u_apb_regs.u_sync_irq``, and the top's
+sign-off configuration lists it with the synchronizer scheme. Its source is a register with
+no logic after it, so the first stage sees one changing bit at a time. In func the path
+from ``irq_level`` to the first stage falls under the maximum delay of 8.333 ns that the
+functional constraints put on every path between pclk and the search clocks, and the
+interrupt's bounds rest on that limit. In scan_shift both ends take scan_clk, so the path is
+a hold path between two branches of one clock, timed and repaired like every other shift
+path. The same holds for the paths from ``req_addr`` and ``req_wdata`` into the interrupt's
+registers.
+
+``irq`` is in the APB output group of ``constraints/mancos_tse.func.sdc``, with 10 ns maximum
+and 0 ns minimum from pclk's mean arrival. The top's locked limits give it a port budget of
+its own in func, output 0 to 10 ns against pclk's mean arrival, as the APB outputs have. In
+scan_shift every output, ``irq`` among them, has 16 ns and 0 ns from scan_clk's mean arrival
+(40% of the period), so that mode names no interrupt constraint.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+``presetn`` clears the synchronizer and the pin register, so ``irq`` is low while
+``presetn`` is low. ``rst_n`` clears both registers and the level. The cleared level may
+reach the first stage inside its setup window, so ``irq`` falls by the fourth pclk edge
+after ``rst_n`` asserts, one pclk cycle later than a level that meets setup. These
+assertion paths end on no clocked check, so the sign-off gives them no slack, and ``make
+reset-paths`` times them on the routed top at the slow corner with the clear arcs timed:
+``rst_n`` to the first stage's input within one pclk period less that flop's setup time,
+and ``presetn`` to ``irq`` within one pclk period.
+
 Size
 ----
 
@@ -814,9 +899,10 @@ Layout adds 37% to the lane and 82% to the top. The kit's flops all have a reset
 every register without a reset has its RESET_B tied high through a tie cell, and the
 buffers behind it carry that net to thousands of flops. Every flop takes ``scan_en`` once
 it is swapped for its scan twin, so the enable needs a tree of its own. Hold repair keeps
-0.10 ns in hand at the slow and fast corners together, mostly on short paths into
-registers. The lane's fill ports carry hold budgets, and at the top most port buffers on
-the fill data inputs became delay cells. The top's antenna cells sit at the lanes' pins.
+0.10 ns in hand after the clock tree and 0.08 ns after routing with switching neighbours, at
+the slow and fast corners together, mostly on short paths into registers. The lane's fill
+ports carry hold budgets, and at the top most port buffers on the fill data inputs became
+delay cells. The top's antenna cells sit at the lanes' pins.
 The lane's placed count matches the 39,157 cells that the utilization check measures in
 run 14.
 
@@ -1563,134 +1649,139 @@ trees, so you must also check it on the flat design at every corner.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds the interrupt of the interface specification (section "Interrupt (release
-1.2)") as a functional ECO on release 1.1's routed top. The lane, its layout, views and
-sign-off stay those of release 1.1, and release 1.1's RTL, testbench, constraints and layout
-scripts stay as they are, so that ``make`` still rebuilds release 1.1's top. The change is
-kept in ``eco/irq/``:
+Release 1.2 (commit ``12bbbe4``) brought the interrupt in as a functional ECO on release
+1.1's routed top, and kept release 1.1's lane, RTL, testbench, constraints and layout
+scripts as they were. Its RTL and test changes were applied to a copy of the sources, and
+a script on the routed top placed the 19 flops, 54 gates and the pin's output buffer,
+clocked the clk_srch flops from two new leaf buffers on parent clock nets with room,
+joined the flops to chains 17 and 19, routed the touched nets again and repaired them in
+both modes at both corners while every other cell was held. Its own sign-off froze release
+1.1's top and judged goals on the size of the change (120 cells added, none removed or
+resized, 222 nets rerouted). This section at that commit holds the ECO's placement, clock,
+scan and repair steps, and runs 25 to 27 record its trial and sign-off.
 
-* ``rtl.patch``: the RTL change, applied by ``make`` to a copy of the sources in the build
-  folder;
-* ``tests.patch``: the testbench, reference model and cases for it, applied the same way;
-* ``mancos_tse.func.sdc``: the constraint lines that the functional mode adds;
-* the ECO stage's script in ``flow/eco_irq.tcl``, run on release 1.1's routed top.
+From release 1.3 on, the interrupt is part of the RTL, the testbench and the constraints
+("Interrupt" above), and both levels are built from them.
 
-Logic
-~~~~~
+Release 1.3
+-----------
 
-In the configuration bus (``u_cfg_bus``, clk_srch, reset by the search reset):
+Release 1.3 is a new base for both levels. It keeps release 1.2's function exactly, with
+the interrupt in the RTL, recovers the area that layout adds at its causes, derives the
+lane outline again at 56% and the top's from it, and spreads spare cells over both levels
+for later metal-only changes. Flow, clocks, modes, ports, chains, clock tree targets, power
+grid and fill are release 1.2's. ``make signoff`` builds and signs off ``tse_lane`` and
+``mancos_tse`` and runs the project's checks on both.
 
-* ``irq_status[4:0]`` and ``irq_enable[4:0]``, ten flops;
-* ``irq_level``, the masked level, one flop;
-* ``done_seen`` and ``lane_error_seen[3:0]``, copies of the ``STATUS`` registers from the
-  edge before, five flops;
-* a decode of words 9 and 10 (byte offsets 0x024 and 0x028) from ``req_addr``;
-* set terms from each ``STATUS`` register and its copy. A first trial took the step from the
-  register's next state instead, which put two gates behind the window-end logic, and that
-  path missed setup by 0.129 ns at the slow corner. The copies keep every cause gate off the
-  existing paths into ``STATUS``;
-* the read data and error response of the existing ``rdata`` and ``err`` registers learn
-  the two words. Their old next state stays in place: for bits [4:0] the new word values are
-  ORed in while an access is taken, and the error response is masked for the two words.
-  Every other word reads and answers as before, so no existing register loses its cone.
+Function
+~~~~~~~~
 
-On the APB side (``u_apb_regs``, pclk, reset by the APB reset): a two-stage synchronizer
-wrapper with an asynchronous clear (``u_sync_irq``, a new module beside the wrapper, which
-stays as it is) and the pin register ``irq``, three flops. The pin register drives ``irq``
-through an output buffer. The change adds 19 flops, 16 of them on clk_srch.
+The locked files hold release 1.2's testbench and cases, and the RTL must pass them
+unchanged. The RTL itself may change where area recovery needs it. Such a change keeps
+PREDICATES at 6, every register's reset value, every port's cycle behaviour and every ratio
+assertion, and has a reason from a report. The testbench's RTL runs read signals inside
+the design, so a change must also keep the name, width and cycle behaviour of these:
 
-Crossing and constraints
-~~~~~~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-``u_cfg_bus.irq_level`` crosses to pclk through ``u_apb_regs.u_sync_irq`` and is listed
-with the synchroniser scheme in the ECO's sign-off configuration. Its source is a register
-with no logic after it, so the first stage sees one changing bit at a time. In func the
-path from ``irq_level`` to the first stage is held to 8.333 ns by release 1.1's maximum
-delay between pclk and the search clocks, and the interrupt's bounds rest on that limit. In
-scan_shift both ends take scan_clk, and the path is timed and repaired like every other
-shift path.
+   * - Instance
+     - Signals
+   * - ``u_cfg_bus``
+     - ``rst_n``, ``done``, ``lane_error_q``, ``ack``, ``req_write``, ``req_addr``,
+       ``req_wdata``, ``irq_status``, ``irq_enable``, ``irq_level``
+   * - ``u_lane0`` to ``u_lane3``
+     - ``u_decoder.position``, ``u_decoder.scan_valid_b`` and the lane ports that the
+       testbench samples
 
-Release 1.1's functional constraints name the outputs one group at a time, so ``irq`` would
-otherwise be unconstrained. ``eco/irq/mancos_tse.func.sdc`` puts it into the APB output
-group: 10 ns maximum and 0 ns minimum from pclk's mean arrival, which is the locked port
-budget for other ports in func (50% of pclk). In scan_shift all outputs already have 16 ns
-and 0 ns from scan_clk's mean arrival (40%), so that mode needs no addition. The ECO's
-functional constraints are release 1.1's with the addition appended; the ECO's sign-off
-configuration and the hand-off constraints read them.
-
-Placement
-~~~~~~~~~
-
-Only new and resized cells are placed; every other cell is locked while the detailed placer
-runs, and stands where it stood. Fill and decap cells that lie in the way are taken out in a
-small box around each new cell's target, and the rows are filled again afterwards.
-
-* The clk_srch cells sit beside the configuration bus's existing ``STATUS`` registers
-  (``u_cfg_bus.done`` and ``u_cfg_bus.lane_error_q``), at the centre of gravity of the nets
-  that they read.
-* The pclk flops sit by the pclk tree leaf with the most room inside the APB pins' span
-  (``clknet_leaf_11``, two sinks in release 1.1), and the output buffer at the pin.
-* The pin ``irq`` is placed on the north edge in the gap between ``apb_pwdata[26]``
-  (Metal2) and ``apb_pwdata[27]`` (Metal4), the gap nearest to that leaf, on Metal4 at x =
-  2166.72 um. The north pins alternate between Metal2 and Metal4, so either layer is its
-  neighbours'. No existing pin moves.
-* The rows are full of decap cells. A new cell takes the free stretch of row nearest to its
-  target where only decap cells stand, and those go, with 4 um more on each side for the
-  repair's cells. The rows are filled again with decap cells first, clear of Metal1 wires,
-  and then with fill cells, as release 1.1's routing stage fills them.
-
-Clock
-~~~~~
-
-The tree's leaves near the configuration bus already drive the kit's fanout limit of 8
-(design review, E1), so the 16 new clk_srch flops get two new leaf buffers of the tree's own
-leaf size (``sg13g2_buf_4``), eight flops each, on parent clock nets that drive seven leaf
-buffers (``clknet_13_4`` and ``clknet_13_5`` of the clk_srch tree), nearest to the new
-flops first. The three pclk flops join the pclk leaf above. The existing tree's buffers stay
-as they are. The two parent nets take one load more each and are routed again, so their
-existing sinks' arrival moves by a few picoseconds, which the clock checks of the ECO's
-sign-off and the project's insertion and skew script measure.
-
-Scan
-~~~~
-
-The new flops are scan flops of the kit's scan twins. The 16 clk_srch flops join a search
-chain of the top (chains 16 to 18), and the three pclk flops join the pclk chain (19) in
-the order first stage, second stage, pin register. Each group goes in just ahead of the
-chain's flop nearest to it, between two existing flops, so that no chain ends on a
-synchronizer's first stage. Their scan enable pins join the nearest scan-enable net that
-has room under the fanout limit. The chain report of the ECO's top is written again with
-the new lengths, and the scan shift simulation runs through every chain of the ECO's
-netlist.
-
-Routing, repair and fill
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The metal fill is taken off, the touched nets (every net with a new or moved pin, the two
-parent clock nets among them) are unrouted and routed again incrementally, and the rest of
-the wiring stays. Every other cell and net is held while the repairs run, so that they work
-only where the change reaches. A repair of fanout, slew and load runs first on every net
-that gained loads, reset nets included. The repair after routing then times the whole top
-in func and scan_shift at the slow and fast corners, with switching neighbours counted as
-the top's repair after routing counts them, and repairs every failing endpoint that it may
-change, with that repair's hold margin of 0.08 ns (design review, E2): in
-scan_shift the new configuration-bus registers take ``req_addr`` and ``req_wdata`` from
-the APB registers, and pclk and clk_srch both carry scan_clk, so these are hold paths
-between two branches of one clock. The metal fill is then placed again by the same rules as
-release 1.1's, and every layer keeps its 2-point density margin.
-
-Equivalence
-~~~~~~~~~~~
-
-The ECO's cells are drawn by the script, so the ECO's sign-off compares its final netlist
-with the patched RTL, synthesized (equivalence), and with the patched RTL itself, register
-by register in func.
-
-Size of the change
+Area at its causes
 ~~~~~~~~~~~~~~~~~~
 
-The RTL patch adds 19 flops, the decode, set, clear, enable and masking gates (54 cells),
-the output buffer and two leaf buffers. The repair adds buffers and delay cells on
-the new paths, and resizes cells on the touched nets. The counts of the trial and the
-sign-off run are in the run records, and the ECO's sign-off goals on ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``nets_rerouted`` are set from the trial.
+Each row of "Cells that layout adds" gets a cause and a fix, read from release 1.1's
+databases, before any layout run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cells (lane / top, run 14)
+     - Where to look first
+   * - Buffers behind tie cells (781 / 605), tie cells (828 / 0)
+     - RESET_B of flops without a reset: one tie cell for each group of at most 8 flops,
+       placed beside them, and no buffer tree
+   * - Hold repair (2,784 / 3,914)
+     - the endpoints by class (scan shift chain links, fill boundary, ports, short func
+       paths); chain order and the tree for scan shift, and the lanes' Liberty clock
+       latency in the top's tree for the fill boundary. Delay cells stay only where a
+       budget or margin needs them.
+   * - Fanout, load and slew buffers (5,166 / 2,686)
+     - the nets first. The decoder's selects drive 128 bits from the alignment loop, where
+       a buffer tree (about 130 um2 per select bit) is smaller than copies of the register
+       (about 950 um2), and copies would load the one-cycle loop. This row is recovered
+       only where a net's buffers are not the smallest answer.
+   * - Antenna cells (666 / 1,220)
+     - the top's cells at the lanes' pins: the router's layer choice near the pins before
+       diodes
+   * - Enabled registers with a hold multiplexer per bit
+     - decoder, reader, merge and sequence unit registers that share an enable across 8 or
+       more bits get a clock gate behind the wrapper, with its test enable, as the FIFOs
+       have
+
+No margin is given away to recover area. The locked limits, the port budgets, the
+uncertainties and the keep-outs stay as they are, and so do both hold margins as built:
+0.10 ns in the repair after the clock tree and 0.08 ns in the repair after routing with
+switching neighbours. The targets, from release 1.2's sign-off (run 27) and with the spare
+cells included, are a lane ``cell_area_um2`` of at most 690,000 (707,306 in release 1.2),
+a top ``cell_area_um2`` of at most 395,000 (418,263) and ``power_mw`` on the workload of at
+most 163.3. They stand as goals in the project's own sign-off configurations, with the die
+areas of the new outline, set from a placed trial before the run that signs off. No buffer
+may stand behind a tie cell at either level. The sign-off has no such figure, so the
+project's cell count (``make sizes``) judges it.
+
+Outline
+~~~~~~~
+
+The lane's core is the four SRAMs (600,410 um2) plus the routed cell area at 56%, at
+1:1.4, in whole sites and rows. At 690,000 um2 of cells that is about 1,144 x 1,602 um, so
+the SRAM column (898.2 um) leaves about 700 um above it for the 646 um of fill pins, and
+the strip east of the column stays wider than the decoder's 240 um. The top follows at
+2.5:1 from four lanes, three channels of 24 um and the fill column. Release 1.1's outline
+stays as the ceiling in the locked die area goals.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds twelve groups of spare cells on a grid over its standard-cell area. At the
+top the grid covers the strip and the fill column, and two groups stand within 200 um of
+the APB and configuration registers. The groups are placed after global placement. A group
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cell
+     - Count
+   * - Scan flop
+     - 2
+   * - nand2, nor2
+     - 4 each
+   * - Inverter, buffer, mux2
+     - 2 each
+   * - a21oi, xor2
+     - 1 each
+   * - Tie-low and tie-high cells, at most 8 tied pins each
+     - 5 or 6
+
+The 18 cells have 35 tied pins. With one tie-low and one tie-high cell a group, one of them
+would drive 18 pins or more, and either the repair would buffer its net or the fanout check
+would fail. The gates are
+dont_touch, with inputs tied and outputs open, and no repair may buffer their tie nets.
+The flops are left free, because the tree builder stops on a dont_touch flop. Each is
+clocked from its region's clk_srch leaf (pclk near the APB registers), with D tied low and
+RESET_B tied high, and joins the nearest chain of its clock, so scan reaches every flop and
+the tree is built with them. Spare cells count in utilization, cell area and power.
+
+Release 1.4, later, is a metal-only change on this base that uses the spares, with its own
+sign-off configuration and a ``[frozen]`` table that keeps the base layers.

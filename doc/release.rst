@@ -7,6 +7,47 @@ Release 1.2 is the Mancos-TSE block that a chip team integrates: release 1.1's t
 120 MHz. Release 1.2 is commit ``12bbbe4``, signed off by run 27. Release 1.1 (commit
 ``dbdc767``, runs 22 and 23) is kept below as it was released.
 
+Main is on its way to release 1.3, a new base for both levels. It keeps release 1.2's
+function exactly, with the interrupt in the RTL, recovers the area that layout adds at its
+causes, derives the lane outline again at 56% and the top's from it, and adds spare cells
+to both levels (``doc/plan.rst``, section "Release 1.3"). Until it is released, the
+releases below are the ones to integrate.
+
+Rebuilding releases 1.1 and 1.2
+-------------------------------
+
+Each release is rebuilt from a clean clone of its release commit with an empty build
+folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Release
+     - Commit
+     - Command
+     - Hand-off folder
+   * - 1.2
+     - ``12bbbe4``
+     - ``make handoff``
+     - ``build/handoff/``
+   * - 1.1
+     - ``12bbbe4``
+     - ``make handoff-1.1``
+     - ``build/handoff-1.1/``
+   * - 1.1
+     - ``dbdc767``
+     - ``make handoff``
+     - ``build/handoff/``
+
+Every layout stage runs on a thread count of its own, so a rebuild gives the release's
+layouts and views again, and you can compare it with the release run by the SHA-256 of
+each level's ``final.def`` and ``final.v`` (runs 26 and 27 gave equal files at every
+level). The sign-off record of each release stays its release run (run 27 for release
+1.2, runs 22 and 23 for release 1.1). A new sign-off of either commit cannot take its
+place, because the locked files have moved on. They now hold release 1.2's testbench and
+the port budget of ``irq``, which neither release commit matches.
+
 Release 1.2
 -----------
 
@@ -24,7 +65,7 @@ cycles). Release 1.2 adds:
 * the constraint that puts ``irq`` in the APB output group (10 ns maximum, 0 ns minimum from
   pclk's mean arrival).
 
-``doc/interface.rst`` (section "Interrupt (release 1.2)") specifies them, ``doc/plan.rst``
+``doc/interface.rst`` (section "Interrupt") specifies them, ``doc/plan.rst``
 (section "Release 1.2 ECO") plans the change, ``doc/design_review.rst`` holds its review
 and ``doc/integration.rst`` says how to connect the pin and how the firmware's handler
 runs.

@@ -6,8 +6,9 @@ import sys
 
 import gen_cases
 from engine import PREDICATES, Config, Match, Predicate, Rule, apply_rules, hit_vector, merge
-from registers import (CTRL, ID, LANE_EN, PARAM, PARAM_VALUE, ID_VALUE, RegisterFile,
-                       STATUS, predicate_address, rule_address)
+from registers import (CTRL, ID, IRQ_DONE, IRQ_ENABLE, IRQ_MASK, IRQ_STATUS, LANE_EN, PARAM,
+                       PARAM_VALUE, ID_VALUE, RegisterFile, STATUS, predicate_address,
+                       rule_address)
 from trace_format import (HEADER_LIMIT, KIND_FULL, LaneEncoder, Record, decode_lane)
 
 failures = 0
@@ -210,6 +211,50 @@ def check_registers():
     check(registers.access(True, CTRL, 1)[0], "START while busy")
 
 
+def check_interrupt():
+    print("interrupt registers")
+    registers = RegisterFile()
+    check(registers.access(False, IRQ_STATUS) == (False, 0), "IRQ_STATUS reset")
+    check(registers.access(False, IRQ_ENABLE) == (False, 0), "IRQ_ENABLE reset")
+    registers.access(True, IRQ_ENABLE, 0xFFFFFFFF)
+    check(registers.access(False, IRQ_ENABLE) == (False, IRQ_MASK), "IRQ_ENABLE unlisted bits")
+    registers.access(True, IRQ_ENABLE, IRQ_DONE)
+
+    # a finished window sets DONE_IRQ, which stays set through START and writes of 0
+    registers.access(True, CTRL, 1)
+    registers.finish_window(0x03E)
+    check(registers.irq_status == IRQ_DONE and registers.irq, "DONE did not raise the interrupt")
+    check(not registers.access(True, CTRL, 1)[0], "START after DONE")
+    check(not registers.access(True, IRQ_STATUS, 0)[0], "IRQ_STATUS write while busy")
+    check(not registers.access(True, IRQ_ENABLE, IRQ_DONE)[0], "IRQ_ENABLE write while busy")
+    check(registers.irq_status == IRQ_DONE, "START or a write of 0 cleared DONE_IRQ")
+
+    # a bit sets one edge after its STATUS bit, where a clear of it loses and a clear of
+    # another bit is taken
+    registers.irq_status = IRQ_MASK & ~IRQ_DONE
+    registers.search_edge(0x03E)
+    check(registers.irq_status == IRQ_MASK & ~IRQ_DONE, "DONE_IRQ set at the edge of DONE")
+    registers.search_edge(clear=IRQ_DONE | 1 << 2)
+    check(registers.irq_status == IRQ_MASK & ~(1 << 2), "clear of a bit that meets a cause")
+    registers.search_edge(clear=IRQ_DONE)
+    check(registers.irq_status == IRQ_MASK & ~(IRQ_DONE | 1 << 2),
+          "clear an edge after the cause, while DONE stays 1")
+    registers.search_edge(clear=IRQ_MASK)
+    check(registers.irq_status == 0 and not registers.irq, "write of ones did not clear")
+    registers.search_edge()
+    check(registers.irq_status == 0, "STATUS held at 1 set a bit again")
+
+    # a STATUS bit that stays 1 is no new cause
+    check(RegisterFile.irq_causes(0x07E, 0x07E) == 0, "STATUS held at 1 set a bit")
+    check(RegisterFile.irq_causes(0x03E, 0x0BE) == 1 << 2, "lane 1 error cause")
+
+    # each error case reports its own lane alone
+    for lane in range(4):
+        window = gen_cases.case_irq_error(lane).finish()
+        check(window.status >> 6 == 1 << lane,
+              f"irq_error{lane} case: LANE_ERROR 0x{window.status >> 6:x}")
+
+
 def main():
     print(f"PREDICATES = {PREDICATES}")
     check_round_trip()
@@ -218,6 +263,7 @@ def main():
     check_rules()
     check_predicates()
     check_registers()
+    check_interrupt()
     if failures:
         print(f"MODEL FAIL: {failures} checks failed")
         return 1

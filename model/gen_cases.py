@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 from engine import LANES, PREDICATES, Config, Predicate, Rule, run_window
-from registers import (CTRL, ID, LANE_EN, MATCH_COUNT, PARAM, PRED_EN, REPORT_MASK,
-                       RESULT_COUNT, STATUS, RegisterFile, config_writes,
+from registers import (CTRL, ID, IRQ_ENABLE, IRQ_MASK, IRQ_STATUS, LANE_EN, MATCH_COUNT, PARAM,
+                       PRED_EN, REPORT_MASK, RESULT_COUNT, STATUS, RegisterFile, config_writes,
                        predicate_address, rule_address)
 from trace_format import (HEADER_LIMIT, KIND_DELTA, MIN_LENGTH, PAYLOAD_BYTES, SEGMENT_BLOCKS,
                           LaneEncoder, beat_hex)
@@ -18,6 +18,9 @@ COMMAND = "python3 model/gen_cases.py"
 SETUP_MAGIC = 0x4D540001
 APB_MAGIC = 0x4D540002
 SETUP_CONFIG_AT = 16
+
+# The first unmapped word after the registers
+UNMAPPED = 0x02C
 BEAT_SENTINEL = bytes([0xA5] * 64)
 WORD_SENTINEL = int("5A" * 16, 16)
 
@@ -563,6 +566,18 @@ def case_restart():
     return case
 
 
+def case_irq_error(lane):
+    """The restart case's lanes with the last beat of one lane left out, so that only that
+    lane reports a format error."""
+    case = Case(f"irq_error{lane}", 1616 + lane, f"a few blocks per lane, lane {lane} cut short")
+    rng = case.rng
+    for index in range(LANES):
+        fill_lane(case, index, 70 * (index + 2), 5000 + 3 * index,
+                  lambda encoder: rng.choice([4, 12, 20, 32, 64]), ticks_per_byte=1)
+    case.truncate[lane] = lambda encoder, beats: len(beats) - 1
+    return case
+
+
 def case_disabled():
     case = Case("disabled", 808, "lane 2 disabled, lane 3 enabled without records")
     config = traffic_config("Cpl_TC", "tag_BE")
@@ -727,7 +742,7 @@ def apb_vectors(basic_config):
 
     # reset values and fixed registers
     for address in (ID, PARAM, CTRL, LANE_EN, STATUS, PRED_EN, REPORT_MASK, MATCH_COUNT,
-                    RESULT_COUNT, rule_address(0, 0), rule_address(3, 2),
+                    RESULT_COUNT, IRQ_STATUS, IRQ_ENABLE, rule_address(0, 0), rule_address(3, 2),
                     predicate_address(0, 0), predicate_address(TOP, 5)):
         idle.append(apb_entry(registers, False, address))
     idle.append(apb_entry(registers, False, LANE_EN | 2))
@@ -735,7 +750,7 @@ def apb_vectors(basic_config):
     # read-only and unmapped addresses, with the predicates that this build lacks
     for address in (ID, PARAM, STATUS, MATCH_COUNT, RESULT_COUNT):
         idle.append(apb_entry(registers, True, address, 0xFFFFFFFF))
-    for address in (0x024, 0x03C, rule_address(0, 3), rule_address(3, 3), 0x080, 0x0FC,
+    for address in (UNMAPPED, 0x03C, rule_address(0, 3), rule_address(3, 3), 0x080, 0x0FC,
                     predicate_address(0, 6), predicate_address(TOP, 7),
                     predicate_address(PREDICATES, 0), predicate_address(PREDICATES, 5),
                     predicate_address(16, 0), 0xFFC):
@@ -744,9 +759,13 @@ def apb_vectors(basic_config):
 
     # unlisted bits of read-write registers
     for address in (LANE_EN, PRED_EN, REPORT_MASK, rule_address(1, 0), rule_address(2, 1),
-                    rule_address(3, 2)):
+                    rule_address(3, 2), IRQ_STATUS, IRQ_ENABLE):
         idle.append(apb_entry(registers, True, address, 0xFFFFFFFF))
         idle.append(apb_entry(registers, False, address))
+
+    # leave the interrupt masked for the windows that follow
+    idle.append(apb_entry(registers, True, IRQ_ENABLE, 0))
+    idle.append(apb_entry(registers, False, IRQ_ENABLE))
     idle.append(apb_entry(registers, True, CTRL, 0))
     idle.append(apb_entry(registers, False, STATUS))
 
@@ -772,6 +791,11 @@ def apb_vectors(basic_config):
                     rule_address(3, 2), predicate_address(0, 0), ID, PARAM):
         busy.append(apb_entry(registers, False, address))
     busy.append(apb_entry(registers, False, 0x0FC))
+
+    # the interrupt registers are taken while busy; no cause arrives while match_ready is low
+    for address, data in ((IRQ_ENABLE, 0x15), (IRQ_STATUS, IRQ_MASK), (IRQ_ENABLE, 0)):
+        busy.append(apb_entry(registers, True, address, data))
+        busy.append(apb_entry(registers, False, address))
     busy.append(apb_entry(registers, False, STATUS, check=0x3))
     return {"apb_idle": idle, "apb_busy": busy, "apb_burst": burst, "apb_reset": in_reset}
 
@@ -787,7 +811,8 @@ def apb_burst_vectors(registers):
     for address, first, second in ((LANE_EN, 0x5, 0xA), (PRED_EN, 0x2A, 0x15),
                                    (REPORT_MASK, 0x3F, 0x01),
                                    (rule_address(1, 2), 0x12345678, 0x9ABCDEF0),
-                                   (rule_address(3, 0), 0x11, 0x22)):
+                                   (rule_address(3, 0), 0x11, 0x22),
+                                   (IRQ_ENABLE, 0x0A, 0x00), (IRQ_STATUS, IRQ_MASK, 0x01)):
         add(True, address, first)
         add(False, address)
         add(True, address, second)
@@ -800,7 +825,7 @@ def apb_burst_vectors(registers):
 
     # errors between a write and its read
     add(True, LANE_EN, 0x6)
-    add(False, 0x024)
+    add(False, UNMAPPED)
     add(False, LANE_EN)
     add(True, STATUS, 0xFFFFFFFF)
     add(True, LANE_EN, 0x9)
@@ -834,7 +859,8 @@ def apb_reset_vectors(registers):
     in_reset = []
     for write, address, data in ((False, ID, 0), (False, LANE_EN, 0), (True, LANE_EN, 0x3),
                                  (False, PARAM, 0), (True, ID, 0), (False, STATUS, 0),
-                                 (True, rule_address(0, 2), 0x5), (False, ID, 0)):
+                                 (True, rule_address(0, 2), 0x5), (False, ID, 0),
+                                 (False, IRQ_STATUS, 0), (True, IRQ_ENABLE, 0x1)):
         in_reset.append(apb_entry(registers, write, address, data, search_reset=True))
     return in_reset
 
@@ -860,6 +886,7 @@ def main():
     builders = [case_workload, case_basic, case_pressure, case_straddle, case_errors,
                 case_drift, case_ties, case_disabled, case_rules_a, case_rules_b, case_latency,
                 case_stamps, case_edges, case_held, case_restart]
+    builders += [lambda lane=lane: case_irq_error(lane) for lane in range(LANES)]
     basic_config = None
     for builder in builders:
         case = builder()

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from engine import LANES, PREDICATES, RULES, Config
+from engine import LANE_ERROR_SHIFT, LANES, PREDICATES, RULES, STATUS_DONE, Config
 
 ID_VALUE = 0x4D545345
 PARAM_VALUE = PREDICATES | LANES << 4
@@ -16,14 +16,24 @@ PRED_EN = 0x014
 REPORT_MASK = 0x018
 MATCH_COUNT = 0x01C
 RESULT_COUNT = 0x020
+IRQ_STATUS = 0x024
+IRQ_ENABLE = 0x028
 RULE_BASE = 0x040
 RULE_STRIDE = 16
 PRED_BASE = 0x100
 PRED_STRIDE = 32
 
+# Registers that software may write while a window runs
+IRQ_REGISTERS = ("IRQ_STATUS", "IRQ_ENABLE")
+
 PRED_MASK = (1 << PREDICATES) - 1
 LANE_MASK = (1 << LANES) - 1
 WORD_MASK = 0xFFFFFFFF
+
+# Interrupt causes: DONE in bit 0, lane k's format error in bit 1 + k
+IRQ_DONE = 1 << 0
+IRQ_ERROR_SHIFT = 1
+IRQ_MASK = (1 << (1 + LANES)) - 1
 
 
 @dataclass
@@ -56,6 +66,8 @@ def decode(address):
         REPORT_MASK: Field("REPORT_MASK", "RW", PRED_MASK),
         MATCH_COUNT: Field("MATCH_COUNT", "RO", WORD_MASK),
         RESULT_COUNT: Field("RESULT_COUNT", "RO", WORD_MASK),
+        IRQ_STATUS: Field("IRQ_STATUS", "RW1C", IRQ_MASK),
+        IRQ_ENABLE: Field("IRQ_ENABLE", "RW", IRQ_MASK),
     }
     if address in fixed:
         return fixed[address]
@@ -92,6 +104,38 @@ class RegisterFile:
         self.match_count = 0
         self.result_count = 0
         self.started = False
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.status_seen = 0
+
+    @property
+    def irq(self):
+        """The masked level that drives the irq pin."""
+        return self.irq_status & self.irq_enable != 0
+
+    @staticmethod
+    def irq_causes(old_status, new_status):
+        """IRQ_STATUS bits that a step of STATUS from old to new sets."""
+        done = IRQ_DONE if new_status & ~old_status & STATUS_DONE else 0
+        rising = (new_status & ~old_status) >> LANE_ERROR_SHIFT & LANE_MASK
+        return done | rising << IRQ_ERROR_SHIFT
+
+    def search_edge(self, status=None, clear=0):
+        """One clk_srch edge. IRQ_STATUS takes the steps of STATUS against its copy from the
+        edge before, so a bit sets one edge after its STATUS bit, and a cause wins over a
+        clear of the same bit. The edge then loads STATUS with status, if given."""
+        causes = self.irq_causes(self.status_seen, self.status)
+        self.irq_status = (self.irq_status & ~clear | causes) & IRQ_MASK
+        self.status_seen = self.status
+        if status is not None:
+            self.status = status
+
+    def finish_window(self, status):
+        """A window ends with the STATUS bits of run_window, and its interrupt bits set at
+        the next edge."""
+        self.search_edge(status)
+        self.search_edge()
+        self.busy = False
 
     def read_value(self, field):
         config = self.config
@@ -111,6 +155,10 @@ class RegisterFile:
             return self.match_count
         if field.name == "RESULT_COUNT":
             return self.result_count
+        if field.name == "IRQ_STATUS":
+            return self.irq_status
+        if field.name == "IRQ_ENABLE":
+            return self.irq_enable
         if field.name == "RULE_A_SEL":
             return config.rules[field.index].a_select
         if field.name == "RULE_B_SEL":
@@ -126,6 +174,11 @@ class RegisterFile:
             if data & 1:
                 self.busy = True
                 self.started = True
+                self.status &= ~(STATUS_DONE | LANE_MASK << LANE_ERROR_SHIFT)
+        elif field.name == "IRQ_STATUS":
+            self.search_edge(clear=data)
+        elif field.name == "IRQ_ENABLE":
+            self.irq_enable = data
         elif field.name == "LANE_EN":
             config.lane_enable = data
         elif field.name == "PRED_EN":
@@ -157,7 +210,7 @@ class RegisterFile:
         if search_reset:
             return True, 0
         if write:
-            if field.access == "RO" or self.busy:
+            if field.access == "RO" or self.busy and field.name not in IRQ_REGISTERS:
                 return True, 0
             self.write_value(field, data)
             return False, 0

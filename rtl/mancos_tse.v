@@ -25,6 +25,7 @@ module mancos_tse (
     output wire [31:0]  apb_prdata,
     output wire         apb_pready,
     output wire         apb_pslverr,
+    output wire         irq,
     input  wire         scan_clk,
     input  wire         test_mode,
     input  wire         scan_en,
@@ -54,6 +55,7 @@ module mancos_tse (
     wire                    search_ready;
     wire [31:0]             rdata;
     wire                    err;
+    wire                    irq_level;
 
     // Configuration and window control
     wire                    cfg_valid;
@@ -163,7 +165,9 @@ module mancos_tse (
         .ack          (ack),
         .search_ready (search_ready),
         .rdata        (rdata),
-        .err          (err)
+        .err          (err),
+        .irq_level    (irq_level),
+        .irq          (irq)
     );
 
     tse_cfg_bus u_cfg_bus (
@@ -196,7 +200,8 @@ module mancos_tse (
         .seq_idle     (seq_idle),
         .match_count  (match_count),
         .result_count (result_count),
-        .lane_error   (lane_error)
+        .lane_error   (lane_error),
+        .irq_level    (irq_level)
     );
 
     tse_merge u_merge (

@@ -21,7 +21,9 @@ module tse_apb_regs #(
     input  wire        ack,
     input  wire        search_ready,
     input  wire [31:0] rdata,
-    input  wire        err
+    input  wire        err,
+    input  wire        irq_level,
+    output reg         irq
 );
 
     localparam [31:0] ID_VALUE    = 32'h4D545345;
@@ -35,6 +37,7 @@ module tse_apb_regs #(
     reg  [2:0]  wait_count;
 
     wire        ack_seen;
+    wire        irq_seen;
     wire        ready_seen;
     wire        start;
     wire        local_word;
@@ -52,6 +55,21 @@ module tse_apb_regs #(
         .d   (search_ready),
         .q   (ready_seen)
     );
+
+    tse_sync_clear u_sync_irq (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (irq_level),
+        .q     (irq_seen)
+    );
+
+    // Interrupt pin register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            irq <= 1'b0;
+        else
+            irq <= irq_seen;
+    end
 
     // Local words
     // An access starts on psel alone, so that one whose setup phase fell inside the

@@ -1,7 +1,7 @@
 # Reset assertion paths of the interrupt on the routed top
 
 # Usage: CORNER=slow TOP_NETLIST=... TOP_SPEF=... LANE_NETLIST=... LANE_SPEF=... \
-#     SDC_DIR=... REPORT=build/mancos_tse_irq/reset_paths/slow.rpt \
+#     SDC_DIR=... REPORT=build/mancos_tse/reset_paths/slow.rpt \
 #     sta -exit scripts/reset_paths.tcl
 #
 # The assertion of rst_n and presetn reaches the interrupt's registers

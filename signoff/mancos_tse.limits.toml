@@ -70,6 +70,14 @@ load_ff = 15
 against = "mean"
 
 [[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_pct = [0.0, 50.0]

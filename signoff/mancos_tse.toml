@@ -61,6 +61,12 @@ scheme = "qualified"
 from = ["u_cfg_bus.rdata", "u_cfg_bus.err"]
 reason = "held in clk_srch registers while the acknowledge is high, and read only after the synchronized acknowledge"
 
+# Interrupt level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bus.irq_level"]
+reason = "masked interrupt level, a clk_srch register with no logic after it, into the two-stage synchronizer with clear ahead of the pin register"
+
 # Inputs that the function does not read
 [[allow]]
 what = "unread_input"

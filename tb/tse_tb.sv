@@ -53,6 +53,7 @@ module tse_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
+  wire irq;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = 20'h0;
@@ -82,6 +83,7 @@ module tse_tb;
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
+    .irq(irq),
     .scan_clk(scan_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -149,7 +151,9 @@ module tse_tb;
   function automatic void finish_run();
     if (run_over) return;
     apb_account();
+    irq_summary();
 `ifdef TSE_RTL_CHECKS
+    irq_rtl_summary();
     lane_check_summary();
 `endif
     run_over = 1'b1;
@@ -202,6 +206,7 @@ module tse_tb;
   bit apb_clock_on = 1'b1;
   real pclk_stretch_ns = 0.0;
   realtime pclk_rise_time = 0;
+  int pclk_edges = 0;
   realtime search_edge_time = 0;
   realtime search_period = 0;
   event search_tick;
@@ -230,6 +235,7 @@ module tse_tb;
   int lane_sent [LANES] = '{0, 0, 0, 0};
   bit lane_finished [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int beats_accepted = 0;
+  longint unsigned last_beat_cycle = 0;
   longint unsigned last_progress = 0;
   bit window_running = 1'b0;
 
@@ -315,6 +321,7 @@ module tse_tb;
       -> apb_before;
       #(GUARD_NS);
       pclk = 1'b1;
+      pclk_edges++;
       pclk_rise_time = $realtime;
       #(GUARD_NS);
       -> apb_after;
@@ -440,6 +447,7 @@ module tse_tb;
     lane_sent[lane]++;
     beats_accepted++;
     last_progress = cycle;
+    last_beat_cycle = cycle;
     if (fill_last) lane_finished[lane] = 1'b1;
     if (measure_on) begin
       if (!measure_started && index == measure_first_segment * SEGMENT_BEATS) begin
@@ -553,9 +561,392 @@ module tse_tb;
     end
   endfunction
 
+  // Interrupt pin
+  // The pin is sampled before every pclk edge, and irq_after[n] holds its value after edge n.
+  // The bench learns of most events only when their transfer ends, so the hold checks judge
+  // the pin IRQ_LAG edges late, once every event that bounds those edges is known.
+  localparam int IRQ_HISTORY = 512;
+  localparam int IRQ_LAG = 4;
+  localparam int EDGE_NEVER = 32'h7FFF_FFFF;
+
+  logic irq_after [IRQ_HISTORY];
+  logic [31:0] irq_enable_shadow = 32'h0;
+  logic [31:0] irq_status_shadow = 32'h0;
+  logic [31:0] irq_watch = 32'h0;
+  bit irq_check_on = 1'b1;
+  int irq_judged = 0;
+  int irq_low_from = 0;
+  int irq_low_until = EDGE_NEVER;
+  int irq_high_from = EDGE_NEVER;
+  int irq_high_until = EDGE_NEVER;
+  int irq_high_due = -1;
+  string irq_high_reason = "";
+  int apb_answer_edge = 0;
+  int apb_release_edge = 0;
+  int irq_rises = 0;
+  int irq_falls = 0;
+  int irq_bounds_checked = 0;
+
+  function automatic logic irq_at(input int edge_number);
+    if (edge_number < 0 || edge_number > pclk_edges - 1 || edge_number <= pclk_edges - IRQ_HISTORY)
+      return 1'bx;
+    return irq_after[edge_number % IRQ_HISTORY];
+  endfunction
+
+  task automatic irq_wait_edge(input int edge_number);
+    while (pclk_edges <= edge_number) @(apb_after);
+  endtask
+
+  // Check a rise: low after early_edge unless it is negative, high from late_edge on, one step
+  function automatic void irq_judge_rise(input int early_edge, input int late_edge, input string what);
+    bit stepped;
+    bit ok;
+    ok = irq_at(late_edge) === 1'b1;
+    if (early_edge >= 0) begin
+      ok = ok && irq_at(early_edge) === 1'b0;
+      stepped = 1'b0;
+      for (int n = early_edge + 1; n <= late_edge; n++)
+        if (irq_at(n) !== irq_at(n - 1)) begin
+          if (stepped) ok = 1'b0;
+          stepped = 1'b1;
+        end
+    end
+    irq_bounds_checked++;
+    irq_tally("a_irq_rise_bound");
+    a_irq_rise_bound: assert (ok)
+      else fail($sformatf("a_irq_rise_bound: %s: irq %b after pclk edge %0d and %b after edge %0d, expected a single rise between them",
+                          what, irq_at(early_edge), early_edge, irq_at(late_edge), late_edge));
+  endfunction
+
+  // Check a fall: high after early_edge unless it is negative, low from late_edge on, one step
+  function automatic void irq_judge_fall(input int early_edge, input int late_edge, input string what);
+    bit stepped;
+    bit ok;
+    ok = irq_at(late_edge) === 1'b0;
+    if (early_edge >= 0) begin
+      ok = ok && irq_at(early_edge) === 1'b1;
+      stepped = 1'b0;
+      for (int n = early_edge + 1; n <= late_edge; n++)
+        if (irq_at(n) !== irq_at(n - 1)) begin
+          if (stepped) ok = 1'b0;
+          stepped = 1'b1;
+        end
+    end
+    irq_bounds_checked++;
+    irq_tally("a_irq_fall_bound");
+    a_irq_fall_bound: assert (ok)
+      else fail($sformatf("a_irq_fall_bound: %s: irq %b after pclk edge %0d and %b after edge %0d, expected a single fall between them",
+                          what, irq_at(early_edge), early_edge, irq_at(late_edge), late_edge));
+  endfunction
+
+  // Hold requirements that the tests and the register writes set
+  function automatic void irq_require_low(input int from_edge);
+    irq_low_from = from_edge;
+    irq_low_until = EDGE_NEVER;
+  endfunction
+
+  function automatic void irq_end_low(input int until_edge);
+    if (irq_low_until > until_edge) irq_low_until = until_edge;
+  endfunction
+
+  function automatic void irq_require_high(input int from_edge);
+    irq_high_from = from_edge;
+    irq_high_until = EDGE_NEVER;
+  endfunction
+
+  function automatic void irq_end_high(input int until_edge);
+    if (irq_high_until > until_edge) irq_high_until = until_edge;
+  endfunction
+
+  function automatic bit irq_low_required(input int edge_number);
+    return edge_number >= irq_low_from && edge_number <= irq_low_until;
+  endfunction
+
+  // Sample the pin, then judge the edges that every known event now bounds
+  always @(apb_before) irq_monitor();
+
+  function automatic void irq_monitor();
+    irq_after[pclk_edges % IRQ_HISTORY] = irq;
+    if (test_mode !== 1'b0 || !irq_check_on) begin
+      irq_judged = pclk_edges;
+      return;
+    end
+    irq_tally("a_irq_presetn_low");
+    a_irq_presetn_low: assert (presetn !== 1'b0 || irq === 1'b0)
+      else fail($sformatf("a_irq_presetn_low: irq is %b while presetn is low", irq));
+    irq_tally("a_irq_known");
+    a_irq_known: assert (presetn !== 1'b1 || irq === 1'b0 || irq === 1'b1)
+      else fail($sformatf("a_irq_known: irq is %b", irq));
+
+    while (irq_judged <= pclk_edges - IRQ_LAG) begin
+      if (irq_low_required(irq_judged)) begin
+        irq_tally("a_irq_masked_low");
+        a_irq_masked_low: assert (irq_at(irq_judged) === 1'b0)
+          else fail($sformatf("a_irq_masked_low: irq is %b after pclk edge %0d, where no enabled bit can be set",
+                              irq_at(irq_judged), irq_judged));
+      end
+      if (irq_judged >= irq_high_from && irq_judged <= irq_high_until) begin
+        irq_tally("a_irq_held_high");
+        a_irq_held_high: assert (irq_at(irq_judged) === 1'b1)
+          else fail($sformatf("a_irq_held_high: irq is %b after pclk edge %0d, while an enabled bit stays set",
+                              irq_at(irq_judged), irq_judged));
+      end
+      irq_judged++;
+    end
+    if (pclk_edges > 0 && irq_at(pclk_edges - 1) === 1'b0 && irq === 1'b1) irq_rises++;
+    if (pclk_edges > 0 && irq_at(pclk_edges - 1) === 1'b1 && irq === 1'b0) irq_falls++;
+
+    // an enabled bit seen set raises irq by the pclk edge after the read's PREADY
+    if (irq_high_due >= 0 && irq_high_due < pclk_edges) begin
+      irq_judge_rise(-1, irq_high_due, irq_high_reason);
+      irq_high_due = -1;
+    end
+  endfunction
+
+  always @(negedge presetn) begin
+    #(GUARD_NS / 2.0);
+    if (test_mode === 1'b0 && irq_check_on) begin
+      irq_tally("a_irq_presetn_low_at_once");
+      a_irq_presetn_low_at_once: assert (irq === 1'b0)
+        else fail($sformatf("a_irq_presetn_low_at_once: irq is %b %0.2f ns after presetn asserted",
+                            irq, GUARD_NS / 2.0));
+    end
+    irq_high_due = -1;
+    irq_end_high(pclk_edges);
+  end
+
+  // rst_n clears both registers at once, and irq follows by the fourth pclk edge
+  always @(negedge rst_n) begin
+    if (irq_enable_shadow != 32'h0 || !irq_low_required(pclk_edges) || irq_low_until != EDGE_NEVER)
+      irq_require_low(pclk_edges + 4);
+    irq_enable_shadow = 32'h0;
+    irq_status_shadow = 32'h0;
+    irq_high_due = -1;
+    irq_end_high(pclk_edges + 2);
+  end
+
+  // Follow the interrupt registers through every transfer that ends
+  function automatic void irq_transfer_done(input bit write, input logic [11:0] address,
+                                            input logic [31:0] data, input logic [31:0] read_data,
+                                            input bit error, input int answer_edge);
+    logic [31:0] previous;
+    if (error) return;
+    if (write && address[11:2] == ADDR_IRQ_ENABLE[11:2]) begin
+      previous = irq_enable_shadow;
+      irq_enable_shadow = data & IRQ_MASK;
+      if (irq_enable_shadow == 32'h0 && previous != 32'h0) irq_require_low(answer_edge + 2);
+      if (irq_enable_shadow != 32'h0) irq_end_low(answer_edge - 2);
+    end
+    if (write && address[11:2] == ADDR_IRQ_STATUS[11:2]) irq_status_shadow &= ~data;
+    if (!write && address[11:2] == ADDR_IRQ_STATUS[11:2]) begin
+      if ((read_data & irq_enable_shadow) != 32'h0) begin
+        irq_high_due = answer_edge + 1;
+        irq_high_reason = $sformatf("IRQ_STATUS read 0x%02h with IRQ_ENABLE 0x%02h, PREADY at pclk edge %0d",
+                                    read_data, irq_enable_shadow, answer_edge);
+      end
+    end
+
+    // a STATUS cause that the test watches sets its bit at the edge after the one at which
+    // the read took STATUS, so irq may rise up to two pclk edges after the read's PREADY
+    if (!write && address[11:2] == ADDR_STATUS[11:2]) begin
+      logic [31:0] causes;
+      causes = ((read_data & STATUS_DONE) != 0 ? IRQ_DONE : 32'h0)
+               | (read_data >> STATUS_ERROR_SHIFT & 32'hF) << IRQ_ERROR_SHIFT;
+      if ((causes & irq_watch & irq_enable_shadow) != 32'h0) begin
+        irq_high_due = answer_edge + 2;
+        irq_high_reason = $sformatf("STATUS read 0x%03h with IRQ_ENABLE 0x%02h, PREADY at pclk edge %0d",
+                                    read_data, irq_enable_shadow, answer_edge);
+        irq_watch = 32'h0;
+      end
+    end
+  endfunction
+
+  // Checks made by each named interrupt assertion, for the run's summary
+  int irq_checks [string];
+
+  function automatic void irq_tally(input string name);
+    if (irq_checks.exists(name)) irq_checks[name]++;
+    else irq_checks[name] = 1;
+  endfunction
+
+  function automatic void irq_summary();
+    note($sformatf("irq: %0d rises and %0d falls at the pin, %0d bounds checked", irq_rises,
+                   irq_falls, irq_bounds_checked));
+    foreach (irq_checks[name])
+      note($sformatf("irq: %s checked %0d times", name, irq_checks[name]));
+  endfunction
+
+`ifdef TSE_RTL_CHECKS
+  // Interrupt registers rebuilt cycle by cycle from the configuration bus of release 1.1 and
+  // compared with the registers that the design names, and the pin checked against the
+  // level register two or three pclk edges late
+  wire irq_rtl_reset_n = dut.u_cfg_bus.rst_n;
+  wire irq_rtl_done = dut.u_cfg_bus.done;
+  wire [3:0] irq_rtl_errors = dut.u_cfg_bus.lane_error_q;
+  wire irq_rtl_ack = dut.u_cfg_bus.ack;
+  wire irq_rtl_write = dut.u_cfg_bus.req_write;
+  wire [9:0] irq_rtl_address = dut.u_cfg_bus.req_addr;
+  wire [31:0] irq_rtl_data = dut.u_cfg_bus.req_wdata;
+  wire [4:0] irq_rtl_status = dut.u_cfg_bus.irq_status;
+  wire [4:0] irq_rtl_enable = dut.u_cfg_bus.irq_enable;
+  wire irq_rtl_level = dut.u_cfg_bus.irq_level;
+
+  logic [4:0] model_status = '0;
+  logic [4:0] model_enable = '0;
+  logic model_level = 1'b0;
+  logic model_done = 1'b0;
+  logic [3:0] model_errors = '0;
+  logic model_done_seen = 1'b0;
+  logic [3:0] model_errors_seen = '0;
+  logic model_ack = 1'b0;
+  logic level_at_edge [IRQ_HISTORY];
+  longint unsigned rtl_done_cycle = 0;
+  longint unsigned rtl_ack_cycle = 0;
+  longint unsigned clear_ack_cycle = 0;
+  int clears_before = 0;
+  int clears_at = 0;
+  int clears_after = 0;
+  int preset_quiet = 0;
+  int level_checks = 0;
+  int register_checks = 0;
+
+  always @(search_tick) begin
+    logic [4:0] causes;
+    logic [4:0] clear;
+    if (irq_rtl_reset_n !== 1'b1) begin
+      model_status = '0;
+      model_enable = '0;
+      model_level = 1'b0;
+      model_done = 1'b0;
+      model_errors = '0;
+      model_done_seen = 1'b0;
+      model_errors_seen = '0;
+      model_ack = 1'b0;
+    end else begin
+      // a step of STATUS at the edge before, against its copy from the edge before that
+      model_level = |(model_status & model_enable);
+      causes = {model_errors & ~model_errors_seen, model_done & !model_done_seen};
+      clear = '0;
+      if (irq_rtl_ack && !model_ack) begin
+        rtl_ack_cycle = cycle;
+        if (irq_rtl_write && irq_rtl_address == 10'(ADDR_IRQ_STATUS >> 2)) clear = irq_rtl_data[4:0];
+        if (irq_rtl_write && irq_rtl_address == 10'(ADDR_IRQ_ENABLE >> 2)) model_enable = irq_rtl_data[4:0];
+      end
+      if (irq_rtl_done && !model_done) rtl_done_cycle = cycle;
+      model_status = model_status & ~clear | causes;
+      model_done_seen = model_done;
+      model_errors_seen = model_errors;
+      model_done = irq_rtl_done;
+      model_errors = irq_rtl_errors;
+      model_ack = irq_rtl_ack;
+    end
+    if (test_mode === 1'b0 && irq_check_on && reset_quiet > 0) begin
+      register_checks++;
+      irq_tally("a_irq_registers_rtl");
+      a_irq_registers_rtl: assert (irq_rtl_status === model_status && irq_rtl_enable === model_enable
+                                   && irq_rtl_level === model_level)
+        else fail($sformatf("a_irq_registers_rtl: after clk_srch edge %0d IRQ_STATUS %b, IRQ_ENABLE %b, level %b, expected %b, %b, %b",
+                            cycle, irq_rtl_status, irq_rtl_enable, irq_rtl_level, model_status,
+                            model_enable, model_level));
+    end
+  end
+
+  // The level as the first synchronizer stage takes it at each pclk edge
+  always @(posedge pclk) level_at_edge[pclk_edges % IRQ_HISTORY] = irq_rtl_level;
+
+  always @(apb_before) begin
+    if (presetn === 1'b1 && test_mode === 1'b0) preset_quiet++;
+    else preset_quiet = 0;
+    if (preset_quiet > 8 && irq_check_on) begin
+      logic pin;
+      logic late2;
+      logic late3;
+      pin = irq;
+      late2 = level_at_edge[(pclk_edges - 2) % IRQ_HISTORY];
+      late3 = level_at_edge[(pclk_edges - 3) % IRQ_HISTORY];
+      level_checks++;
+      irq_tally("a_irq_level_to_pin");
+      a_irq_level_to_pin: assert (pin === late2 || pin === late3)
+        else fail($sformatf("a_irq_level_to_pin: irq is %b after pclk edge %0d, the masked level was %b and %b three and two edges before",
+                            pin, pclk_edges, late3, late2));
+    end
+  end
+
+  function automatic void irq_rtl_summary();
+    note($sformatf("irq: registers compared after %0d clk_srch edges, pin after %0d pclk edges",
+                   register_checks, level_checks));
+  endfunction
+
+  // Clears of the sweep by the edge at which the search side took them, against the edge
+  // after DONE's, at which DONE_IRQ sets. The sweep's own verdict on each clear must agree.
+  function automatic void irq_collision_classify(input bit hit, input bit outcome, input string what);
+    longint unsigned set_cycle;
+    set_cycle = rtl_done_cycle + 1;
+    if (clear_ack_cycle < set_cycle) clears_before++;
+    else if (clear_ack_cycle > set_cycle) clears_after++;
+    else clears_at++;
+    irq_tally("a_irq_cause_kept_rtl");
+    a_irq_cause_kept_rtl: assert (hit == (clear_ack_cycle == set_cycle) && (!hit || outcome))
+      else fail($sformatf("a_irq_cause_kept_rtl: %s taken at clk_srch edge %0d, DONE at %0d; the sweep %s it at the edge after, outcome %s",
+                          what, clear_ack_cycle, rtl_done_cycle, hit ? "placed" : "did not place",
+                          outcome ? "as specified" : "wrong"));
+  endfunction
+`endif
+
   // APB3 master
+  // One process drives the bus and judges each answer. The tasks that the tests call only
+  // hand it their transfer and wait, because the simulator copies a task's body into every
+  // call, and a master in each of several hundred calls made the bench slow to compile.
+  localparam int JUDGE_NONE = 0;
+  localparam int JUDGE_CHECK = 1;
+  localparam int JUDGE_READ = 2;
+
+  bit request_pending = 1'b0;
+  int request_judge = JUDGE_NONE;
+  apb_transfer request = '0;
+  bit request_expect_error = 1'b0;
+  logic [31:0] request_expect_data = 32'h0;
+  logic [31:0] request_mask = 32'h0;
+  logic [31:0] answer_data = 32'h0;
+  bit answer_error = 1'b0;
+  bit answer_dropped = 1'b0;
+
+  task automatic apb_request(input int judge, input bit write, input logic [11:0] address,
+                             input logic [31:0] data, input bit expect_error,
+                             input logic [31:0] expect_data, input logic [31:0] check_mask);
+    request_judge = judge;
+    request = '{write, address, data};
+    request_expect_error = expect_error;
+    request_expect_data = expect_data;
+    request_mask = check_mask;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output bit dropped);
+    apb_request(JUDGE_NONE, write, address, data, 1'b0, 32'h0, 32'h0);
+    read_data = answer_data;
+    error = answer_error;
+    dropped = answer_dropped;
+  endtask
+
+  initial begin : apb_master
+    forever begin
+      wait (request_pending);
+      apb_drive(request.write, request.address, request.data, answer_data, answer_error,
+                answer_dropped);
+      if (request_judge == JUDGE_CHECK)
+        apb_judge(request.write, request.address, answer_data, answer_error, answer_dropped,
+                  request_expect_error, request_expect_data, request_mask);
+      if (request_judge == JUDGE_READ && (answer_error || answer_dropped))
+        fail($sformatf("APB read 0x%03h failed", request.address));
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic apb_drive(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output bit dropped);
     int waits;
     read_data = 32'h0;
     error = 1'b0;
@@ -587,6 +978,7 @@ module tse_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        apb_answer_edge = pclk_edges;
         break;
       end
       waits++;
@@ -600,6 +992,8 @@ module tse_tb;
     if (dropped) begin
       apb_dropped++;
       void'(apb_outstanding.pop_back());
+    end else begin
+      irq_transfer_done(write, address, data, read_data, error, apb_answer_edge);
     end
 
     // keep PSEL high for a next access, which then begins with its setup phase at once
@@ -710,13 +1104,10 @@ module tse_tb;
       end
   endfunction
 
-  task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data,
-                           input bit expect_error, input logic [31:0] expect_data,
-                           input logic [31:0] check_mask);
-    logic [31:0] read_data;
-    bit error;
-    bit dropped;
-    apb_access(write, address, data, read_data, error, dropped);
+  function automatic void apb_judge(input bit write, input logic [11:0] address,
+                                    input logic [31:0] read_data, input bit error, input bit dropped,
+                                    input bit expect_error, input logic [31:0] expect_data,
+                                    input logic [31:0] check_mask);
     if (dropped) begin
       fail($sformatf("APB %s 0x%03h dropped", write ? "write" : "read", address));
     end else if (error !== expect_error) begin
@@ -726,6 +1117,12 @@ module tse_tb;
       fail($sformatf("APB read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h", address,
                      read_data, expect_data, check_mask));
     end
+  endfunction
+
+  task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           input bit expect_error, input logic [31:0] expect_data,
+                           input logic [31:0] check_mask);
+    apb_request(JUDGE_CHECK, write, address, data, expect_error, expect_data, check_mask);
   endtask
 
   // Configuration as last written, for program_case
@@ -742,10 +1139,8 @@ module tse_tb;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
-    bit error;
-    bit dropped;
-    apb_access(1'b0, address, 32'h0, data, error, dropped);
-    if (error || dropped) fail($sformatf("APB read 0x%03h failed", address));
+    apb_request(JUDGE_READ, 1'b0, address, 32'h0, 1'b0, 32'h0, 32'h0);
+    data = answer_data;
   endtask
 
   task automatic run_apb_list(input string name);
@@ -909,6 +1304,7 @@ module tse_tb;
     end
 
     // final status and counters
+    irq_status_shadow |= IRQ_DONE | (expected_status >> STATUS_ERROR_SHIFT & 32'hF) << IRQ_ERROR_SHIFT;
     if (value !== expected_status)
       fail($sformatf("case %s: STATUS 0x%03h, expected 0x%03h", case_name, value, expected_status));
     apb_read(ADDR_MATCH_COUNT, value);
@@ -942,6 +1338,10 @@ module tse_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     reset_shadow();
+    irq_require_low(pclk_edges);
+    irq_end_high(pclk_edges);
+    irq_enable_shadow = 32'h0;
+    irq_status_shadow = 32'h0;
     repeat (12) @(search_tick);
     wait_random_time(0.5, period_ns - 0.5);
     presetn = 1'b1;
@@ -1351,6 +1751,440 @@ module tse_tb;
     run_case("latency");
   endtask
 
+  // Interrupt tests
+  localparam int IRQ_RESET_PHASES = 6;
+  localparam int IRQ_PRESET_PHASES = 4;
+  localparam int IRQ_SWEEP_STEPS = 8;
+  localparam int IRQ_SWEEP_ROWS = 3;
+  localparam int IRQ_SEARCH_LIMIT = 256;
+
+  task automatic irq_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h", what,
+                     address == ADDR_IRQ_STATUS ? "IRQ_STATUS" : "IRQ_ENABLE", value, expected));
+  endtask
+
+  // Enable a set bit, and check the rise against the write's PREADY edge R: low after R - 2,
+  // high after R + 2
+  task automatic irq_enable_rise(input logic [31:0] enable, input string what);
+    int answer;
+    apb_write(ADDR_IRQ_ENABLE, enable);
+    answer = apb_answer_edge;
+    irq_wait_edge(answer + 2);
+    irq_judge_rise(answer - 2, answer + 2, what);
+  endtask
+
+  // Take the last enabled bit away, by IRQ_ENABLE or by a clear, and check the fall in the
+  // same way. A clear is followed as in the handler, by a STATUS read that acts on the bits,
+  // then the read-back of IRQ_STATUS. irq must be low when the first access after the write
+  // completes, whose PREADY comes at least five pclk edges after the write's.
+  task automatic irq_take_down(input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] status_after, input string what);
+    int answer;
+    logic [31:0] value;
+    apb_write(address, data);
+    answer = apb_answer_edge;
+    apb_read(address == ADDR_IRQ_STATUS ? ADDR_STATUS : ADDR_IRQ_STATUS, value);
+    irq_wait_edge(apb_answer_edge);
+    irq_tally("a_irq_low_before_readback");
+    a_irq_low_before_readback: assert (irq_at(apb_answer_edge) === 1'b0 && apb_answer_edge >= answer + 5)
+      else fail($sformatf("a_irq_low_before_readback: %s: irq is %b at the PREADY of the next access, %0d pclk edges after the write's",
+                          what, irq_at(apb_answer_edge), apb_answer_edge - answer));
+    if (address == ADDR_IRQ_STATUS) apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== status_after)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%02h after it, expected 0x%02h", what, value,
+                     status_after));
+    irq_wait_edge(answer + 2);
+    irq_judge_fall(answer - 2, answer + 2, what);
+  endtask
+
+  // A window of a case with an IRQ_ENABLE value. The watch mask names the causes whose
+  // STATUS bit, once read, must have raised irq. A quiet window sets no enabled bit, so irq
+  // stays low from the enable write until the caller ends that.
+  task automatic irq_window(input string name, input logic [31:0] enable, input logic [31:0] watch,
+                            input bit quiet);
+    load_case(name);
+    program_case();
+    if (irq_enable_shadow !== enable) apb_write(ADDR_IRQ_ENABLE, enable);
+    if (quiet) irq_require_low(apb_answer_edge + 2);
+    irq_watch = watch;
+    start_window();
+    finish_window();
+    irq_watch = 32'h0;
+  endtask
+
+  // Each cause alone with its enable on and off, enables written while bits are set, writes
+  // of 0 and START with bits set
+  task automatic test_irq_causes();
+    logic [31:0] error_bit;
+    logic [31:0] expected;
+    note("irq: causes");
+    irq_expect(ADDR_IRQ_STATUS, irq_status_shadow, "from the earlier windows");
+    irq_expect(ADDR_IRQ_ENABLE, 32'h0, "from reset");
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // DONE with its enable off
+    irq_window("restart", IRQ_MASK & ~IRQ_DONE, 32'h0, 1'b1);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "DONE with its enable off");
+    irq_end_low(pclk_edges);
+
+    // an enable written while its bit is set, writes of 0 and of other bits
+    irq_enable_rise(IRQ_DONE, "IRQ_ENABLE written while DONE_IRQ is set");
+    irq_require_high(pclk_edges);
+    apb_write(ADDR_IRQ_STATUS, 32'h0);
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK & ~IRQ_DONE);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "writes of 0 to a set bit");
+    irq_end_high(pclk_edges);
+    irq_take_down(ADDR_IRQ_ENABLE, 32'h0, IRQ_DONE, "IRQ_ENABLE cleared while DONE_IRQ is set");
+    irq_enable_rise(IRQ_DONE, "IRQ_ENABLE set again");
+
+    // START with the bit set: irq stays high through the window, whose DONE finds it set
+    irq_require_high(pclk_edges);
+    irq_window("restart", IRQ_DONE, 32'h0, 1'b0);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "START with DONE_IRQ set");
+    irq_end_high(pclk_edges);
+
+    // a clear by a write of 1, then DONE with its enable on
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_DONE, 32'h0, "DONE_IRQ cleared");
+    irq_window("restart", IRQ_DONE, IRQ_DONE, 1'b0);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "DONE with its enable on");
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_DONE, 32'h0, "DONE_IRQ cleared after its window");
+
+    // each lane's format error with its enable on, then off with the other errors enabled
+    for (int lane = 0; lane < LANES; lane++) begin
+      error_bit = 32'h1 << (IRQ_ERROR_SHIFT + lane);
+      expected = IRQ_DONE | error_bit;
+      irq_window($sformatf("irq_error%0d", lane), error_bit, error_bit, 1'b0);
+      irq_expect(ADDR_IRQ_STATUS, expected, $sformatf("lane %0d error with its enable on", lane));
+      irq_take_down(ADDR_IRQ_STATUS, expected, 32'h0, $sformatf("lane %0d error cleared", lane));
+
+      irq_window($sformatf("irq_error%0d", lane), IRQ_MASK & ~IRQ_DONE & ~error_bit, 32'h0, 1'b1);
+      irq_expect(ADDR_IRQ_STATUS, expected, $sformatf("lane %0d error with its enable off", lane));
+      irq_end_low(pclk_edges);
+      apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+      irq_expect(ADDR_IRQ_STATUS, 32'h0, $sformatf("lane %0d error cleared with its enable off", lane));
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    note("irq: every cause raised its bit alone, and irq with its enable alone");
+  endtask
+
+  // Start the restart case with a pclk edge phase_ns after a clk_srch edge at divider count 0,
+  // so that every attempt repeats the same timing. Returns the clk_srch cycle of that edge.
+  task automatic irq_aligned_start(input real phase_ns, output longint unsigned aligned_cycle);
+    int ahead;
+    realtime target;
+    real stretch;
+    @(apb_after);
+    ahead = 1;
+    target = search_edge_time + search_period;
+    while (target < $realtime + 25.0 || (phase_count + ahead) % 4 != 0) begin
+      ahead++;
+      target += search_period;
+    end
+    stretch = target + phase_ns - (pclk_rise_time + 2.0 * PCLK_HALF_NS);
+    stretch -= 2.0 * PCLK_HALF_NS * $floor(stretch / (2.0 * PCLK_HALF_NS));
+    pclk_stretch_ns = stretch;
+    aligned_cycle = cycle + longint'(ahead);
+    do @(posedge pclk); while ($realtime < target + phase_ns - 1.0);
+    fill_next_lane = 0;
+    burst_left = 0;
+    start_window();
+  endtask
+
+  // One attempt: after START, stretch one pclk period by delay_ns, wait edges pclk edges,
+  // then make the probe's access. Returns what the access saw, or for a clear whether the
+  // outcome was the one expected, and the cycle of the last beat after the aligned edge,
+  // which must repeat from attempt to attempt.
+  localparam int PROBE_STATUS = 0;
+  localparam int PROBE_BIT = 1;
+  localparam int PROBE_CLEAR = 2;
+  localparam int PROBE_OTHER = 3;
+  localparam logic [31:0] IRQ_OTHER = 32'h1 << IRQ_ERROR_SHIFT;
+
+  int irq_clear_answer = 0;
+  int irq_clear_setup = 0;
+  int irq_probe_answer = 0;
+
+  task automatic irq_sweep_attempt(input int edges, input real delay_ns, input int probe,
+                                   output bit seen, output bit stayed_high,
+                                   output longint unsigned beat_cycle);
+    longint unsigned aligned;
+    logic [31:0] value;
+
+    // clear DONE_IRQ ahead of START, so that only this window's DONE can set it
+    if (probe == PROBE_BIT || probe == PROBE_OTHER) apb_write(ADDR_IRQ_STATUS, IRQ_DONE);
+    irq_aligned_start(10.0, aligned);
+    pclk_stretch_ns = delay_ns;
+    repeat (edges) @(apb_after);
+    if (probe == PROBE_CLEAR || probe == PROBE_OTHER) begin
+      irq_clear_setup = pclk_edges + 1;
+      apb_write(ADDR_IRQ_STATUS, probe == PROBE_CLEAR ? IRQ_DONE : IRQ_OTHER);
+      irq_clear_answer = apb_answer_edge;
+`ifdef TSE_RTL_CHECKS
+      clear_ack_cycle = rtl_ack_cycle;
+`endif
+    end else begin
+      apb_read(probe == PROBE_STATUS ? ADDR_STATUS : ADDR_IRQ_STATUS, value);
+      irq_probe_answer = apb_answer_edge;
+      seen = probe == PROBE_STATUS ? (value & STATUS_DONE) != 0 : (value & IRQ_DONE) != 0;
+    end
+    finish_window();
+    beat_cycle = last_beat_cycle - aligned;
+    stayed_high = 1'b1;
+    if (probe == PROBE_CLEAR || probe == PROBE_OTHER) begin
+      irq_wait_edge(irq_clear_answer + 4);
+      for (int n = irq_clear_setup; n <= irq_clear_answer + 4; n++)
+        if (irq_at(n) !== 1'b1) stayed_high = 1'b0;
+      apb_read(ADDR_IRQ_STATUS, value);
+      if (probe == PROBE_CLEAR) seen = (value & IRQ_DONE) != 0;
+      else seen = value == IRQ_DONE;
+    end
+  endtask
+
+  task automatic irq_sweep_repeats(input longint unsigned beat_cycle, input longint unsigned reference);
+    if (beat_cycle != reference)
+      fail($sformatf("last beat at cycle %0d after the aligned edge, %0d before", beat_cycle, reference));
+  endtask
+
+  // Accesses swept over the clk_srch edges around DONE, in steps of 2.5 ns, so that no step
+  // moves an access by more than one edge. At each timing a STATUS read tells whether the
+  // access came after the edge C at which DONE rose, an IRQ_STATUS read (with DONE_IRQ
+  // cleared before START) whether it came after the edge at which DONE_IRQ set, and a clear
+  // of DONE_IRQ, with the bit set and enabled beforehand, must keep the bit exactly when that
+  // read missed it. The timings whose STATUS read saw DONE and whose IRQ_STATUS read missed
+  // DONE_IRQ took their access at C + 1, where the bit must stay set and irq high. There a
+  // clear of another bit is also tried, which must take that bit while DONE_IRQ sets.
+  task automatic test_irq_collision();
+    localparam int ATTEMPTS = IRQ_SWEEP_ROWS * IRQ_SWEEP_STEPS;
+    localparam real STEP_NS = 2.0 * PCLK_HALF_NS / real'(IRQ_SWEEP_STEPS);
+    bit seen;
+    bit high;
+    bit status_seen [ATTEMPTS];
+    bit bit_seen [ATTEMPTS];
+    bit kept [ATTEMPTS];
+    bit stayed_high [ATTEMPTS];
+    int timing_edges [ATTEMPTS];
+    real timing_delay [ATTEMPTS];
+    longint unsigned reference;
+    longint unsigned beat_cycle;
+    int low;
+    int middle;
+    int upper;
+    int status_flips;
+    int bit_flips;
+    int hits;
+    int fewest;
+    int most;
+    int other_hits;
+    note("irq: clears of DONE_IRQ swept across the DONE of a window");
+    fill_idle_percent = 0;
+    match_ready_mode = READY_ALWAYS;
+    load_case("restart");
+    program_case();
+    if (irq_enable_shadow !== IRQ_DONE) apb_write(ADDR_IRQ_ENABLE, IRQ_DONE);
+
+    // find the first pclk count after START whose STATUS read sees DONE
+    irq_sweep_attempt(IRQ_SEARCH_LIMIT, 0.0, PROBE_STATUS, seen, high, reference);
+    if (!seen) fail($sformatf("STATUS read %0d pclk edges after START misses DONE", IRQ_SEARCH_LIMIT));
+    low = 0;
+    upper = IRQ_SEARCH_LIMIT;
+    while (upper - low > 1) begin
+      middle = (low + upper) / 2;
+      irq_sweep_attempt(middle, 0.0, PROBE_STATUS, seen, high, beat_cycle);
+      irq_sweep_repeats(beat_cycle, reference);
+      if (seen) upper = middle;
+      else low = middle;
+    end
+    note($sformatf("irq: a STATUS read %0d pclk edges after START is the first to see DONE", upper));
+
+    // sweep over two pclk periods before that read and one after it
+    for (int index = 0; index < ATTEMPTS; index++) begin
+      int edges;
+      real delay_ns;
+      edges = upper - IRQ_SWEEP_ROWS + 1 + index / IRQ_SWEEP_STEPS;
+      delay_ns = real'(index % IRQ_SWEEP_STEPS) * STEP_NS;
+      timing_edges[index] = edges;
+      timing_delay[index] = delay_ns;
+      irq_sweep_attempt(edges, delay_ns, PROBE_STATUS, status_seen[index], high, beat_cycle);
+      irq_sweep_repeats(beat_cycle, reference);
+      irq_sweep_attempt(edges, delay_ns, PROBE_BIT, bit_seen[index], high, beat_cycle);
+      irq_sweep_repeats(beat_cycle, reference);
+
+      // a read at C + 1 has its PREADY at the third or fourth pclk edge after C + 1, and irq
+      // rises at the third or fourth after C + 2
+      if (status_seen[index] && !bit_seen[index])
+        irq_judge_rise(irq_probe_answer - 2, irq_probe_answer + 2, "DONE_IRQ set at the edge after DONE's");
+      irq_sweep_attempt(edges, delay_ns, PROBE_CLEAR, kept[index], stayed_high[index], beat_cycle);
+      irq_sweep_repeats(beat_cycle, reference);
+`ifdef TSE_RTL_CHECKS
+      irq_collision_classify(status_seen[index] && !bit_seen[index],
+                             kept[index] && stayed_high[index], "clear of DONE_IRQ");
+`endif
+
+      // RW1C with the cause first: the clear takes the bit only once the bit is set
+      irq_tally("a_irq_clear_meets_cause");
+      a_irq_clear_meets_cause: assert (kept[index] == !bit_seen[index])
+        else fail($sformatf("a_irq_clear_meets_cause: clear %0d edges and %0.1f ns after START left DONE_IRQ %s, while an IRQ_STATUS read at that timing %s it",
+                            edges, delay_ns, kept[index] ? "set" : "clear",
+                            bit_seen[index] ? "saw" : "missed"));
+      if (status_seen[index] && !bit_seen[index]) begin
+        irq_tally("a_irq_cause_kept");
+        a_irq_cause_kept: assert (kept[index] && stayed_high[index])
+          else fail($sformatf("a_irq_cause_kept: clear %0d edges and %0.1f ns after START, at the edge after DONE's, left DONE_IRQ %s and irq %s",
+                              edges, delay_ns, kept[index] ? "set" : "clear",
+                              stayed_high[index] ? "high" : "falling"));
+      end
+      if (!kept[index])
+        irq_judge_fall(irq_clear_answer - 2, irq_clear_answer + 2, "DONE_IRQ cleared after it set");
+      note($sformatf("irq: access %0d edges and %0.1f ns after START: STATUS.DONE %s, DONE_IRQ %s, clear %s the bit, irq %s",
+                     edges, delay_ns, status_seen[index] ? "seen" : "missed",
+                     bit_seen[index] ? "seen" : "missed", kept[index] ? "kept" : "took",
+                     stayed_high[index] ? "stayed high" : "fell"));
+    end
+
+    // DONE_IRQ sets exactly one clk_srch edge after DONE: the timings between the two reads'
+    // steps span one clk_srch period, 3 or 4 steps of 2.5 ns
+    status_flips = 0;
+    bit_flips = 0;
+    hits = 0;
+    for (int index = 0; index < ATTEMPTS; index++) begin
+      if (index > 0 && status_seen[index] != status_seen[index - 1]) status_flips++;
+      if (index > 0 && bit_seen[index] != bit_seen[index - 1]) bit_flips++;
+      if (status_seen[index] && !bit_seen[index]) hits++;
+    end
+    fewest = int'($floor(search_period / STEP_NS));
+    most = int'($ceil(search_period / STEP_NS));
+    irq_tally("a_irq_set_edge");
+    a_irq_set_edge: assert (status_flips == 1 && bit_flips == 1 && !status_seen[0]
+                            && bit_seen[ATTEMPTS - 1] && hits >= fewest && hits <= most)
+      else fail($sformatf("a_irq_set_edge: over the sweep STATUS.DONE reads change %0d times and DONE_IRQ reads %0d times, first %b%b, last %b%b, and %0d timings see DONE without DONE_IRQ, expected %0d or %0d",
+                          status_flips, bit_flips, status_seen[0], bit_seen[0], status_seen[ATTEMPTS - 1],
+                          bit_seen[ATTEMPTS - 1], hits, fewest, most));
+    for (int index = 0; index < ATTEMPTS; index++)
+      if (bit_seen[index] && !status_seen[index])
+        fail($sformatf("a_irq_set_edge: access %0d edges and %0.1f ns after START saw DONE_IRQ but not DONE",
+                       timing_edges[index], timing_delay[index]));
+    note($sformatf("irq: %0d clears swept, %0d met DONE_IRQ at the edge at which it set, each kept the bit with irq high",
+                   ATTEMPTS, hits));
+
+    // a clear of another bit at the edge at which DONE_IRQ sets, with both enabled
+    other_hits = 0;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_OTHER);
+    for (int index = 0; index < ATTEMPTS; index++) begin
+      if (!status_seen[index] || bit_seen[index]) continue;
+      irq_window("irq_error0", IRQ_DONE | IRQ_OTHER, 32'h0, 1'b0);
+      load_case("restart");
+      program_case();
+      irq_sweep_attempt(timing_edges[index], timing_delay[index], PROBE_OTHER, seen, high, beat_cycle);
+      irq_sweep_repeats(beat_cycle, reference);
+`ifdef TSE_RTL_CHECKS
+      irq_collision_classify(1'b1, seen && high, "clear of ERROR_IRQ[0]");
+`endif
+      irq_tally("a_irq_cause_other_bit");
+      a_irq_cause_other_bit: assert (seen && high)
+        else fail($sformatf("a_irq_cause_other_bit: clear of ERROR_IRQ[0] %0d edges and %0.1f ns after START, at the edge at which DONE_IRQ sets, left IRQ_STATUS %s and irq %s",
+                            timing_edges[index], timing_delay[index],
+                            seen ? "at DONE_IRQ alone" : "wrong", high ? "high" : "falling"));
+      if (seen && high) other_hits++;
+    end
+    note($sformatf("irq: %0d clears of ERROR_IRQ[0] at the edge at which DONE_IRQ set: the written bit cleared, DONE_IRQ set, irq stayed high",
+                   other_hits));
+`ifdef TSE_RTL_CHECKS
+    note($sformatf("irq: the configuration bus took %0d clears before the edge at which DONE_IRQ sets, %0d at it and %0d after it",
+                   clears_before, clears_at, clears_after));
+`endif
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_MASK, 32'h0, "bits cleared after the sweep");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // rst_n alone in mid-window while irq is high, asserted at several phases against pclk
+  task automatic test_irq_search_reset();
+    note("irq: rst_n in mid-window with DONE_IRQ set and enabled");
+    for (int step = 0; step < IRQ_RESET_PHASES; step++) begin
+      real phase_ns;
+      int asserted;
+      phase_ns = (real'(step) + 0.5) * 2.0 * PCLK_HALF_NS / real'(IRQ_RESET_PHASES);
+      irq_window("restart", IRQ_DONE, IRQ_DONE, 1'b0);
+      irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "asserted rst_n");
+
+      // a second window runs when rst_n asserts
+      start_window();
+      wait_beats(total_beats / 2);
+      @(posedge pclk);
+      #(phase_ns);
+      asserted = pclk_edges;
+      rst_n = 1'b0;
+      reset_shadow();
+      note($sformatf("rst_n asserted %0.1f ns after a pclk edge", phase_ns));
+      abandon_window();
+      irq_wait_edge(asserted + 4);
+      irq_tally("a_irq_reset_fall");
+      a_irq_reset_fall: assert (irq_at(asserted) === 1'b1 && irq_at(asserted + 2) === 1'b1
+                                && irq_at(asserted + 4) === 1'b0)
+        else fail($sformatf("a_irq_reset_fall: irq %b%b%b%b%b after the pclk edges 0 to 4 around rst_n, expected it to fall at the third or fourth",
+                            irq_at(asserted), irq_at(asserted + 1), irq_at(asserted + 2),
+                            irq_at(asserted + 3), irq_at(asserted + 4)));
+      apb_check(1'b0, ADDR_IRQ_STATUS, 32'h0, 1'b1, 32'h0, 32'h0);
+
+      // release, then read both registers in the first pclk cycle that the release allows
+      repeat (random_range(RANDOM_TEST, 2, 6)) @(search_tick);
+      wait_random_time(0.3, period_ns - 2.0 * GUARD_NS - 0.3);
+      rst_n = 1'b1;
+      repeat (2) @(search_tick);
+      apb_check(1'b0, ADDR_IRQ_STATUS, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+      apb_check(1'b0, ADDR_IRQ_ENABLE, 32'h0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+    end
+    note($sformatf("irq: fell at the third or fourth pclk edge after rst_n at %0d phases", IRQ_RESET_PHASES));
+  endtask
+
+  // presetn alone while irq is high: low at once and in reset, back after the release
+  task automatic test_irq_apb_reset();
+    note("irq: presetn with DONE_IRQ set and enabled");
+    irq_window("restart", IRQ_DONE, IRQ_DONE, 1'b0);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "before presetn");
+    for (int step = 0; step < IRQ_PRESET_PHASES; step++) begin
+      real phase_ns;
+      int released;
+      phase_ns = (real'(step) + 0.5) * 2.0 * PCLK_HALF_NS / real'(IRQ_PRESET_PHASES);
+      irq_wait_edge(pclk_edges + 2);
+      if (irq !== 1'b1) fail("irq is not high before presetn");
+      @(posedge pclk);
+      #(phase_ns);
+      presetn = 1'b0;
+      repeat (random_range(RANDOM_TEST, 2, 6)) @(apb_after);
+      @(posedge pclk);
+      #(2.0 * PCLK_HALF_NS - phase_ns);
+      released = pclk_edges;
+      presetn = 1'b1;
+      note($sformatf("presetn held from %0.1f ns after a pclk edge to %0.1f ns before one",
+                     phase_ns, phase_ns));
+
+      // an access in the first pclk cycle after the release reads the kept bit
+      apb_check(1'b0, ADDR_IRQ_STATUS, 32'h0, 1'b0, IRQ_DONE, 32'hFFFF_FFFF);
+      irq_wait_edge(released + 6);
+      irq_judge_rise(released + 4, released + 6, "presetn released with DONE_IRQ set and enabled");
+    end
+    irq_expect(ADDR_IRQ_ENABLE, IRQ_DONE, "after presetn");
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_DONE, 32'h0, "DONE_IRQ cleared after presetn");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // The interrupt after scan shift and a reset
+  task automatic test_irq_after_scan();
+    note("irq: after scan shift and reset");
+    irq_expect(ADDR_IRQ_ENABLE, 32'h0, "after scan and reset");
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE, "after scan, reset and a window");
+    irq_enable_rise(IRQ_DONE, "DONE_IRQ enabled after scan");
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_DONE, 32'h0, "DONE_IRQ cleared after scan");
+    irq_window("irq_error2", IRQ_MASK, IRQ_MASK, 1'b0);
+    irq_expect(ADDR_IRQ_STATUS, IRQ_DONE | 32'h1 << (IRQ_ERROR_SHIFT + 2), "lane 2 error after scan");
+    irq_take_down(ADDR_IRQ_STATUS, IRQ_MASK, 32'h0, "every bit cleared after scan");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
 `ifdef TSE_RTL_CHECKS
   // Lane partition checks
   // These read the lanes' ports and one decoder register through the hierarchy of the RTL,
@@ -1479,24 +2313,54 @@ module tse_tb;
 `endif
 
   // Scenario
+  // Each interrupt test has a single call, after the release 1.1 test that it follows, so
+  // that the simulator copies its body into the scenario once.
   initial begin : scenario
+    string irq_test;
     wait (settings_ready);
     power_up();
+    irq_test = "";
     case (test_name)
       "workload": test_workload();
-      "reset_search": test_reset_search();
-      "reset_apb": test_reset_apb();
+      "reset_search": begin
+        test_reset_search();
+        irq_test = "irq_search_reset";
+      end
+      "reset_apb": begin
+        test_reset_apb();
+        irq_test = "irq_apb_reset";
+      end
       "backpressure": test_backpressure();
       "straddle": test_straddle();
       "drift": test_drift();
-      "ties": test_ties();
+      "ties": begin
+        test_ties();
+        irq_test = "irq_collision";
+      end
       "phase": test_phase();
-      "config": test_config();
-      "scan": test_scan();
+      "config": begin
+        test_config();
+        irq_test = "irq_causes";
+      end
+      "scan": begin
+        test_scan();
+        irq_test = "irq_after_scan";
+      end
       "rules": test_rules();
       "latency": test_latency();
       "apb_burst": test_apb_burst();
+      "irq_causes", "irq_collision", "irq_search_reset", "irq_apb_reset": irq_test = test_name;
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // interrupt part
+    case (irq_test)
+      "irq_causes": test_irq_causes();
+      "irq_collision": test_irq_collision();
+      "irq_search_reset": test_irq_search_reset();
+      "irq_apb_reset": test_irq_apb_reset();
+      "irq_after_scan": test_irq_after_scan();
+      default: ;
     endcase
     repeat (20) @(search_tick);
     finish_run();

@@ -14,6 +14,8 @@ localparam logic [11:0] ADDR_PRED_EN = 12'h014;
 localparam logic [11:0] ADDR_REPORT_MASK = 12'h018;
 localparam logic [11:0] ADDR_MATCH_COUNT = 12'h01C;
 localparam logic [11:0] ADDR_RESULT_COUNT = 12'h020;
+localparam logic [11:0] ADDR_IRQ_STATUS = 12'h024;
+localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h028;
 localparam logic [11:0] ADDR_PRED_BASE = 12'h100;
 localparam int PRED_STRIDE = 32;
 localparam int PRED_WORDS = 6;
@@ -24,6 +26,12 @@ localparam logic [31:0] LANE_EN_RESET = 32'h0000_000F;
 
 localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
 localparam logic [31:0] STATUS_DONE = 32'h0000_0002;
+localparam int STATUS_ERROR_SHIFT = 6;
+
+// Interrupt causes: DONE in bit 0, lane k's format error in bit 1 + k
+localparam logic [31:0] IRQ_DONE = 32'h0000_0001;
+localparam int IRQ_ERROR_SHIFT = 1;
+localparam logic [31:0] IRQ_MASK = 32'h0000_001F;
 
 // Case file markers written by model/gen_cases.py
 localparam logic [31:0] SETUP_MAGIC = 32'h4D540001;

@@ -53,7 +53,7 @@ set pin_groups {
     {west facing u_lane0 fill_ fill_in_ {fill_data* fill_lane* fill_last fill_valid}}
     {west  0.83 0.84 {fill_ready* phase_fill}}
     {east  0.88 0.99 {match_* phase_match}}
-    {north 0.30 0.46 {apb_*}}
+    {north 0.30 0.46 {apb_* irq}}
     {north 0.48 0.52 {clk_srch scan_clk pclk rst_n presetn phase_sync}}
     {north 0.54 0.66 {test_mode scan_en scan_in* scan_out*}}
 }

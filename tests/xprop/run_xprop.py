@@ -53,8 +53,6 @@ def main():
     parser.add_argument("lane_netlist", type=Path, help="netlist of tse_lane")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "mancos_tse" / "xprop",
                         help="folder for the log")
-    parser.add_argument("--irq", action="store_true",
-                        help="the netlist has the interrupt output of release 1.2; check it too")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -76,9 +74,8 @@ def main():
     # Reset from X
     log = arguments.work / "xprop.log"
     print(f"xprop: simulating, log in {log}", flush=True)
-    defines = ["-D", "TSE_IRQ"] if arguments.irq else []
     status, lines = run_simulation(
-        ["xprop_tb", *defines, str(BENCH), str(arguments.netlist.resolve()),
+        ["xprop_tb", str(BENCH), str(arguments.netlist.resolve()),
          str(arguments.lane_netlist.resolve())], log)
     passed = status == 0 and "XPROP PASS" in lines
     if not passed:

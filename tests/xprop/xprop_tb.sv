@@ -27,9 +27,7 @@ module xprop_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-`ifdef TSE_IRQ
   wire irq;
-`endif
   wire [19:0] scan_out;
 
   int checks = 0;
@@ -63,9 +61,7 @@ module xprop_tb;
       .apb_prdata(apb_prdata),
       .apb_pready(apb_pready),
       .apb_pslverr(apb_pslverr),
-`ifdef TSE_IRQ
       .irq(irq),
-`endif
       .test_mode(1'b0),
       .scan_en(1'b0),
       .scan_in({20{1'bx}}),
@@ -114,9 +110,7 @@ module xprop_tb;
     check("apb_pslverr", 32'(apb_pslverr), 1);
     check("phase_fill", 32'(phase_fill), 1);
     check("phase_match", 32'(phase_match), 1);
-`ifdef TSE_IRQ
     check("irq", 32'(irq), 1);
-`endif
   endtask
 
   function automatic int unknown_bits(logic [127:0] value, int width);

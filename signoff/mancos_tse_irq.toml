@@ -1,126 +1,0 @@
-# Mancos-TSE top sign-off, release 1.2: the interrupt ECO on release 1.1's top
-
-include = "signoff/mancos_tse.limits.toml"
-name = "mancos_tse_irq"
-design = "designs/mancos_tse_irq.json"
-
-[vars]
-lane_views = "build/tse_lane/views"
-
-# The patched RTL, synthesized, stands for the ECO's function
-[files]
-synth = "build/mancos_tse_irq/1_synth.v"
-def = "build/mancos_tse_irq/final.def"
-gds = "build/mancos_tse_irq/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/mancos_tse.func.sdc", "eco/irq/mancos_tse.func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/mancos_tse.scan_shift.sdc"]
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "tse_lane"
-lef = "$lane_views/tse_lane.lef"
-gds = "build/tse_lane/final.gds"
-report = "build/signoff/tse_lane/report.json"
-lib = { slow = "$lane_views/tse_lane_slow.lib", typical = "$lane_views/tse_lane_typ.lib", fast = "$lane_views/tse_lane_fast.lib" }
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous pins, each released through its reset synchronizer"
-
-# APB handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.req", "u_cfg_bus.ack", "u_cfg_bus.search_ready"]
-reason = "request, acknowledge and search-ready levels of the four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata"]
-reason = "held in pclk registers while the request is high, and read only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_bus.rdata", "u_cfg_bus.err"]
-reason = "held in clk_srch registers while the acknowledge is high, and read only after the synchronized acknowledge"
-
-# Interrupt level
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_bus.irq_level"]
-reason = "masked interrupt level, a clk_srch register with no logic after it, into the two-stage synchronizer with clear ahead of the pin register"
-
-# Inputs that the function does not read
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are 32-bit words, so the byte address bits are ignored; an access starts on apb_psel and ends with apb_pready, so apb_penable carries nothing the slave needs"
-
-# Density
-# The lanes' fill lies in their own layouts, and the top owns TopMetal2
-# over them, so the kit's density rules are judged on the top's layout.
-[decks]
-density = true
-
-# Release 1.1's routed top is the ECO's start
-# Only changes to what is kept can be listed under except. The ECO's other
-# new cells (54 gates, the pin's output buffer, 5 fanout buffers on the
-# reset nets and 39 hold cells in run 25) move no start cell, so the goal
-# on cells_added bounds them instead. The ECO removes and resizes no
-# start cell (goals at 0).
-[frozen]
-start = "build/mancos_tse/final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "functional ECO on the signed-off top: the interrupt's new pin, clock sinks and leaf buffers are listed under except"
-except = [
-    # The new pin, in the gap between two APB pins, so the pin after it
-    # follows irq in the edge's order
-    "irq", "apb_pwdata[27]",
-    # New leaf buffers on parent clock nets with room
-    "eco_irq_clkbuf_0", "eco_irq_clkbuf_1",
-    # New flops, which become sinks of the clock tree
-    "u_cfg_bus.done_seen$_DFF_PP0_",
-    "u_cfg_bus.lane_error_seen[*]$_DFF_PP0_",
-    "u_cfg_bus.irq_status[*]$_DFF_PP0_",
-    "u_cfg_bus.irq_enable[*]$_DFFE_PP0P_",
-    "u_cfg_bus.irq_level$_DFF_PP0_",
-    "u_apb_regs.u_sync_irq.stage1$_DFF_PP0_",
-    "u_apb_regs.u_sync_irq.stage2$_DFF_PP0_",
-    "u_apb_regs.irq$_DFF_PP0_",
-]
-
-# Size of the change, from the ECO's trial (run 25)
-[[goal]]
-figure = "cells_added"
-max = 125
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 230
