@@ -39,12 +39,13 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"area": None, "outputs": set(), "block": False}
+                macros[name] = {"area": None, "size": None, "outputs": set(), "block": False}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and words[1] == "BLOCK":
                 macros[name]["block"] = True
             elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
                 macros[name]["area"] = float(words[1]) * float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
@@ -176,29 +177,48 @@ def units(args):
     return lines
 
 
-# Read the components with their masters, and the connections of each net
-def read_def(path):
-    components = {}
-    nets = []
+# Read the components, ports and nets of a routed layout
+# Locations are in um. Each net is a list of (component, pin) pairs, with
+# PIN as the component of a port.
+class Layout:
+    def __init__(self):
+        self.components = {}
+        self.places = {}
+        self.ports = {}
+        self.net_names = []
+        self.nets = []
+
+
+def placement(statement):
+    for status in ("PLACED", "FIXED", "COVER"):
+        if status in statement:
+            index = statement.index(status)
+            return float(statement[index + 2]), float(statement[index + 3]), statement[index + 5]
+    return None
+
+
+def read_layout(path):
+    layout = Layout()
     section = None
     statement = []
+    units = 1000.0
     text = read_text(path)
     for line in text.splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "COMPONENTS":
-            section = "components"
+        if section is None and words[0] == "UNITS" and len(words) > 3:
+            units = float(words[3])
             continue
-        if words[0] == "NETS":
-            section = "nets"
+        if words[0] in ("COMPONENTS", "PINS", "NETS"):
+            section = words[0]
             continue
-        if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+        if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS"):
             if statement:
                 raise InputError(f"{path}: a statement of {words[1]} has no closing semicolon")
             section = None
             continue
-        if section not in ("components", "nets"):
+        if section is None:
             continue
         statement.extend(words)
         if statement[-1] != ";":
@@ -206,29 +226,45 @@ def read_def(path):
         if statement[0] != "-":
             raise InputError(f"{path}: statement not understood: {' '.join(statement[:6])}")
         name = statement[1].replace("\\", "")
-        if section == "components":
-            components[name] = statement[2]
+        if section == "COMPONENTS":
+            layout.components[name] = statement[2]
+            place = placement(statement)
+            if place:
+                layout.places[name] = (place[0] / units, place[1] / units, place[2])
+        elif section == "PINS":
+            direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement else "INOUT"
+            place = placement(statement)
+            location = (place[0] / units, place[1] / units) if place else None
+            layout.ports[name] = (direction, location)
         else:
             pins = []
             index = 2
             while index < len(statement) and statement[index] == "(":
                 if index + 3 >= len(statement) or statement[index + 3] != ")":
                     raise InputError(f"{path}: connection of net {name} not understood")
-                pins.append((statement[index + 1].replace("\\", ""), statement[index + 2]))
+                pins.append((statement[index + 1].replace("\\", ""), statement[index + 2].replace("\\", "")))
                 index += 4
-            nets.append(pins)
+            layout.net_names.append(name)
+            layout.nets.append(pins)
         statement = []
     if "END COMPONENTS" not in text or "END NETS" not in text:
         raise InputError(f"{path}: the COMPONENTS or NETS section does not end")
-    if not components or not nets:
+    if not layout.components or not layout.nets:
         raise InputError(f"{path}: no components or no nets")
-    say(f"read {path}: {len(components)} components, {len(nets)} nets")
-    return components, nets
+    say(f"read {path}: {len(layout.components)} components, {len(layout.ports)} ports, {len(layout.nets)} nets")
+    return layout
+
+
+def read_def(path):
+    layout = read_layout(path)
+    return layout.components, layout.nets
 
 
 FANOUT_NAMES = re.compile(r"^(rebuffer|fanout|max_cap|max_length|max_slew|load_slew|split|wire|scan_en_tree)")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|\w+_align_\d+$|\w+_delay_\d+$)")
 PORT_NAMES = re.compile(r"^(input\d+|output\d+|\w+_buffer\d*)$")
+
+SPARE_NAMES = re.compile(r"^spare_g\d+_")
 
 KINDS = [
     "synthesis cells kept",
@@ -242,31 +278,28 @@ KINDS = [
     "tie cells",
     "antenna cells",
     "gates remapped by repair",
+    "spare cells",
 ]
 
 
-def layout(args):
-    macros = read_lef(args.lef)
-    modules = read_netlist(args.synth)
-    if len(modules) != 1:
-        raise InputError(f"{args.synth}: expected one flat module, found {len(modules)}")
-    synthesized = {name for master, name in next(iter(modules.values()))}
-    components, nets = read_def(args.def_file)
+# Sort every component of a layout into a kind of cell
+def component_kinds(macros, synthesized, design, scan_enable, path):
+    components = design.components
     for name, master in components.items():
         if master not in macros:
-            raise InputError(f"{args.def_file}: component {name} of unknown master {master}")
+            raise InputError(f"{path}: component {name} of unknown master {master}")
 
     # Driver of each component's input net
     driver_of_net = {}
     input_nets = defaultdict(list)
-    for number, pins in enumerate(nets):
+    for number, pins in enumerate(design.nets):
         for instance, pin in pins:
             if instance == "PIN":
-                if pin == args.scan_enable:
+                if pin == scan_enable:
                     driver_of_net[number] = ("PIN", pin)
                 continue
             if instance not in components:
-                raise InputError(f"{args.def_file}: net connects unknown component {instance}")
+                raise InputError(f"{path}: net connects unknown component {instance}")
             if pin in macros[components[instance]]["outputs"]:
                 driver_of_net[number] = (instance, pin)
             else:
@@ -288,61 +321,106 @@ def layout(args):
                 return source(name, seen)
         return None
 
-    counts = Counter()
-    fill = Counter()
-    macro_count = 0
+    kinds = {}
     for done, (name, master) in enumerate(components.items(), 1):
         if done % 50000 == 0:
             say(f"classified {done} of {len(components)} components")
         if macros[master]["block"]:
-            macro_count += 1
+            kind = "macros"
         elif master.startswith("sg13g2_fill"):
-            fill["fill cells"] += 1
+            kind = "fill cells"
         elif master.startswith("sg13g2_decap"):
-            fill["decap cells"] += 1
+            kind = "decap cells"
         elif name in synthesized:
-            counts["synthesis cells kept"] += 1
+            kind = "synthesis cells kept"
+        elif SPARE_NAMES.match(name):
+            kind = "spare cells"
         elif master.startswith("sg13g2_antenna"):
-            counts["antenna cells"] += 1
+            kind = "antenna cells"
         elif master.startswith("sg13g2_tie"):
-            counts["tie cells"] += 1
+            kind = "tie cells"
         elif CLOCK_NAMES.match(name):
-            counts["clock buffers"] += 1
+            kind = "clock buffers"
         elif master.startswith("sg13g2_dlygate"):
-            counts["hold buffers, delay cells"] += 1
+            kind = "hold buffers, delay cells"
         elif name.startswith("hold"):
-            counts["hold buffers, other"] += 1
+            kind = "hold buffers, other"
         elif FANOUT_NAMES.match(name):
             origin = source(name, {name})
             if origin == "scan_en":
-                counts["scan-enable tree"] += 1
+                kind = "scan-enable tree"
             elif origin == "tie":
-                counts["buffers behind tie cells"] += 1
+                kind = "buffers behind tie cells"
             else:
-                counts["fanout and slew buffers"] += 1
+                kind = "fanout and slew buffers"
         elif PORT_NAMES.match(name):
-            counts["port buffers"] += 1
+            kind = "port buffers"
         elif name.startswith("remap"):
-            counts["gates remapped by repair"] += 1
+            kind = "gates remapped by repair"
         else:
-            raise InputError(f"{args.def_file}: component {name} ({master}) is of no known kind")
+            raise InputError(f"{path}: component {name} ({master}) is of no known kind")
+        kinds[name] = kind
+    return kinds
+
+
+def layout(args):
+    macros = read_lef(args.lef)
+    modules = read_netlist(args.synth)
+    if len(modules) != 1:
+        raise InputError(f"{args.synth}: expected one flat module, found {len(modules)}")
+    synth_cells = next(iter(modules.values()))
+    synthesized = {name for master, name in synth_cells}
+    design = read_layout(args.def_file)
+    kinds = component_kinds(macros, synthesized, design, args.scan_enable, args.def_file)
+
+    counts = Counter()
+    areas = Counter()
+    for name, kind in kinds.items():
+        counts[kind] += 1
+        areas[kind] += macros[design.components[name]]["area"]
 
     # Cells of synthesis that layout took out
-    removed = len(synthesized) - counts["synthesis cells kept"]
-    synth_macros = sum(1 for master, name in next(iter(modules.values())) if macros.get(master, {}).get("block"))
-    removed -= synth_macros
-    placed = sum(counts.values())
-    lines = [f"{'Kind':32} {'Cells':>8}"]
-    lines.append(f"{'synthesized netlist':32} {len(synthesized) - synth_macros:8d}")
-    lines.append(f"{'synthesis cells removed':32} {-removed:8d}")
+    # The removed cells count at their synthesized size, and the kept ones
+    # as placed, with their scan twins and resized drivers.
+    synth_count = 0
+    synth_area = 0.0
+    removed_area = 0.0
+    for master, name in synth_cells:
+        if master not in macros:
+            raise InputError(f"{args.synth}: instance {name} of unknown master {master}")
+        if not macros[master]["block"]:
+            synth_count += 1
+            synth_area += macros[master]["area"]
+            if name not in kinds:
+                removed_area += macros[master]["area"]
+    placed = sum(counts[kind] for kind in KINDS)
+    placed_area = sum(areas[kind] for kind in KINDS)
+
+    # Report each kind with its count and cell area
+    def row(kind, count, area):
+        return f"{kind:32} {count:8d} {area:11.1f}"
+
+    lines = [f"{'Kind':32} {'Cells':>8} {'Area um2':>11}"]
+    lines.append(row("synthesized netlist", synth_count, synth_area))
+    lines.append(row("synthesis cells removed", counts["synthesis cells kept"] - synth_count, -removed_area))
     for kind in KINDS:
-        lines.append(f"{kind:32} {counts[kind]:8d}")
-    lines.append(f"{'placed standard cells':32} {placed:8d}")
-    lines.append(f"{'added by layout':32} {placed - counts['synthesis cells kept']:8d}")
-    lines.append(f"{'macros':32} {macro_count:8d}")
+        lines.append(row(kind, counts[kind], areas[kind]))
+    lines.append(row("placed standard cells", placed, placed_area))
+    lines.append(row("added by layout", placed - counts["synthesis cells kept"],
+                     placed_area - areas["synthesis cells kept"]))
+    lines.append(row("macros", counts["macros"], areas["macros"]))
     for kind in ("fill cells", "decap cells"):
-        lines.append(f"{kind + ' (not logic)':32} {fill[kind]:8d}")
-    return lines
+        lines.append(row(kind + " (not logic)", counts[kind], areas[kind]))
+
+    # Hold the layout to no buffer behind a tie cell
+    failures = []
+    if args.no_tie_buffers:
+        tied = counts["buffers behind tie cells"]
+        if tied:
+            failures.append(f"{tied} buffers ({areas['buffers behind tie cells']:.1f} um2) sit behind tie cells")
+        else:
+            say("no buffer sits behind a tie cell")
+    return lines, failures
 
 
 def main():
@@ -360,11 +438,16 @@ def main():
     by_kind.add_argument("--synth", required=True)
     by_kind.add_argument("--def", dest="def_file", required=True)
     by_kind.add_argument("--scan-enable", default="scan_en")
+    by_kind.add_argument("--no-tie-buffers", action="store_true",
+                         help="fail when any buffer sits behind a tie cell")
     by_kind.add_argument("--report", required=True)
     args = parser.parse_args()
 
     try:
-        lines = units(args) if args.command == "units" else layout(args)
+        if args.command == "units":
+            lines, failures = units(args), []
+        else:
+            lines, failures = layout(args)
     except InputError as error:
         print(f"FAIL cell_counts: {error}", flush=True)
         return 1
@@ -372,7 +455,9 @@ def main():
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     say(f"wrote {args.report}")
-    return 0
+    for failure in failures:
+        print(f"FAIL cell_counts: {failure}", flush=True)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

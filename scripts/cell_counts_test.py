@@ -75,11 +75,11 @@ NETS = [
 ]
 
 
-# Write a layout with some of its components or an ending left out
-def write_def(name, components, ending=True):
+# Write a layout with some of its components, nets or an ending left out
+def write_def(name, components, ending=True, nets=NETS):
     lines = ["VERSION 5.8 ;", "DESIGN tiny ;", f"COMPONENTS {len(components)} ;"]
     lines += [f"    - {instance} {master} + PLACED ( 0 0 ) N ;" for instance, master in components]
-    lines += ["END COMPONENTS", f"NETS {len(NETS)} ;"] + NETS
+    lines += ["END COMPONENTS", f"NETS {len(nets)} ;"] + nets
     if ending:
         lines += ["END NETS", "END DESIGN"]
     path = work / f"{name}.def"
@@ -137,7 +137,21 @@ check("good layout", layout + ["--def", str(good_def)], lines=[
     "fill cells (not logic)                  1",
     "decap cells (not logic)                 1",
     "placed standard cells                   9",
+    "hold buffers, delay cells               1        16.3",
+    "antenna cells                           1         5.4",
 ])
+
+# Hold the layouts to no buffer behind a tie cell
+check("tie buffer found", layout + ["--def", str(good_def), "--no-tie-buffers"],
+      failure="1 buffers (9.1 um2) sit behind tie cells")
+untied_nets = [net for net in NETS if not net.startswith("- one")] + [
+    "- one ( _1_ L_HI ) ( u_unit.q_reg RESET_B ) ;",
+    "- spare ( rebuffer2 X ) ;",
+]
+check("no tie buffer", layout + ["--def", str(write_def("untied", COMPONENTS, nets=untied_nets)), "--no-tie-buffers"],
+      lines=["buffers behind tie cells                0         0.0",
+             "fanout and slew buffers                 2        18.1",
+             "no buffer sits behind a tie cell"])
 def units(netlist):
     return ["units", "--lef", *lef, "--netlist", str(netlist), "--flat", str(flat), "--level", "tiny"]
 
