@@ -933,9 +933,13 @@ small: 18 um2 on average, against the 31 um2 that the estimate implies. The deco
    * - Position, fill count, offsets and control
      - 78
 
-None of these registers is behind a clock gate, so each enabled bit also has its own hold
-multiplexer. Most of the logic serves the two records that the loop retires each cycle,
-the fix of review finding R3 (``doc/design_review.rst``). Each record needs a 16-byte span
+In release 1.1 none of these registers was behind a clock gate, so each enabled bit had its
+own hold multiplexer. From release 1.3 the four window slots with their table entries, the
+loop register and the field register sit behind one clock gate for each shared enable. The
+position, the running timestamp and the control bits keep their enables on clk_srch, because
+the position is the alignment loop's own register and a gate on the running timestamp made
+its adder loop slower at synthesis. Most of the logic serves the two records that the loop
+retires each cycle, the fix of review finding R3 (``doc/design_review.rst``). Each record needs a 16-byte span
 that may start at any of the 64 bytes of the window, so two selectors of 128 bits from 64
 byte positions sit between the window and the loop register, and their selects fan out to
 every bit. They are the widest selection in the decoder. The two chained look-ups each pick 7 bits from 64 table

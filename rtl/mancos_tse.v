@@ -208,6 +208,7 @@ module mancos_tse (
         .clk        (srch_clk),
         .rst_n      (srch_rst_n),
         .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .win_start  (win_start),
         .lane_en    (lane_en),
         .seq_edge   (seq_edge),
@@ -234,6 +235,7 @@ module mancos_tse (
     tse_seq u_seq (
         .clk             (seq_clk),
         .rst_n           (srch_rst_n),
+        .scan_en         (scan_en),
         .clear           (seq_clear),
         .match_valid     (merged_valid),
         .match_ts        (merged_ts),

@@ -5,6 +5,7 @@ module tse_decoder (
     input  wire         rst_n,
     input  wire         win_start,
     input  wire         advance,
+    input  wire         scan_en,
 
     input  wire         word_valid,
     input  wire [127:0] word_data,
@@ -103,8 +104,8 @@ module tse_decoder (
     // Fill side
     reg  [10:0]  fill_word;
     reg          fill_closed;
-    reg  [127:0] window [0:3];
-    reg  [111:0] table_row [0:3];
+    wire [127:0] window [0:3];
+    wire [111:0] table_row [0:3];
 
     wire         take = word_valid && word_ready;
     wire [1:0]   fill_segment = fill_word[10:9];
@@ -118,12 +119,30 @@ module tse_decoder (
         end
     endgenerate
 
-    always @(posedge clk_srch) begin
-        if (take) begin
-            window[fill_word[1:0]] <= word_data;
-            table_row[fill_word[1:0]] <= incoming_entries;
+    // Load the taken word into its window slot
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_slot
+            localparam [1:0] SLOT = g;
+            wire             slot_clock;
+            reg  [127:0]     word;
+            reg  [111:0]     entries;
+
+            tse_clock_gate u_gate_slot (
+                .clk_in      (clk_srch),
+                .enable      (take && (fill_word[1:0] == SLOT)),
+                .test_enable (scan_en),
+                .clk_out     (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                word <= word_data;
+                entries <= incoming_entries;
+            end
+
+            assign window[g] = word;
+            assign table_row[g] = entries;
         end
-    end
+    endgenerate
 
     // Segment facts by segment parity
     reg  [1:0]   start_known;
@@ -387,13 +406,22 @@ module tse_decoder (
         end
     end
 
-    always @(posedge clk_srch) begin
-        if (loop_moves) begin
-            scan_span_a <= span_1;
-            scan_span_b <= span_2;
-            scan_offset_a <= here[5:0];
-            scan_offset_b <= next_1[5:0];
-        end
+    // The loop's decision drives one gate instead of a select on each of the 268 bits, which
+    // takes that load off the loop.
+    wire         span_clock;
+
+    tse_clock_gate u_gate_span (
+        .clk_in      (clk_srch),
+        .enable      (loop_moves),
+        .test_enable (scan_en),
+        .clk_out     (span_clock)
+    );
+
+    always @(posedge span_clock) begin
+        scan_span_a <= span_1;
+        scan_span_b <= span_2;
+        scan_offset_a <= here[5:0];
+        scan_offset_b <= next_1[5:0];
     end
 
     // Unpack fields
@@ -434,13 +462,21 @@ module tse_decoder (
         end
     end
 
-    always @(posedge clk_srch) begin
-        if (advance) begin
-            record_key_a <= key_of(payload_a);
-            record_key_b <= key_of(payload_b);
-            record_ts_a <= ts_a;
-            record_ts_b <= ts_b;
-        end
+    // Register the fields
+    wire         field_clock;
+
+    tse_clock_gate u_gate_field (
+        .clk_in      (clk_srch),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .clk_out     (field_clock)
+    );
+
+    always @(posedge field_clock) begin
+        record_key_a <= key_of(payload_a);
+        record_key_b <= key_of(payload_b);
+        record_ts_a <= ts_a;
+        record_ts_b <= ts_b;
     end
 
 endmodule

@@ -7,6 +7,7 @@ module tse_merge #(
     input  wire                    clk,
     input  wire                    rst_n,
     input  wire                    test_mode,
+    input  wire                    scan_en,
     input  wire                    win_start,
     input  wire [3:0]              lane_en,
     input  wire                    seq_edge,
@@ -243,14 +244,21 @@ module tse_merge #(
             out_valid <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (slot_free) begin
-            out_ts   <= pick_ts;
-            out_hits <= pick_hits;
-            out_lane <= pick_lane;
-            out_len  <= pick_len;
-            out_tlp  <= pick_tlp;
-        end
+    wire                    out_clock;
+
+    tse_clock_gate u_gate_out (
+        .clk_in      (clk),
+        .enable      (slot_free),
+        .test_enable (scan_en),
+        .clk_out     (out_clock)
+    );
+
+    always @(posedge out_clock) begin
+        out_ts   <= pick_ts;
+        out_hits <= pick_hits;
+        out_lane <= pick_lane;
+        out_len  <= pick_len;
+        out_tlp  <= pick_tlp;
     end
 
     // Status

@@ -4,6 +4,7 @@ module tse_reader (
     input  wire         clk_srch,
     input  wire         rst_n,
     input  wire         win_start,
+    input  wire         scan_en,
     input  wire         seg_written,
     input  wire         seg_written_last,
     input  wire [9:0]   seg_words,
@@ -208,16 +209,32 @@ module tse_reader (
     end
 
     // Shift the skid buffer
-    always @(posedge clk_srch) begin
-        if (pop & (skid_count == 2'd2)) begin
-            skid0 <= skid1;
-        end else if (push & (~skid_any | pop)) begin
-            skid0 <= read_word;
-        end
+    wire skid0_shift = pop & (skid_count == 2'd2);
+    wire skid0_load = skid0_shift | (push & (~skid_any | pop));
+    wire skid1_load = push & (skid_count == (pop ? 2'd2 : 2'd1));
+    wire skid0_clock;
+    wire skid1_clock;
 
-        if (push & (skid_count == (pop ? 2'd2 : 2'd1))) begin
-            skid1 <= read_word;
-        end
+    tse_clock_gate u_gate_skid0 (
+        .clk_in      (clk_srch),
+        .enable      (skid0_load),
+        .test_enable (scan_en),
+        .clk_out     (skid0_clock)
+    );
+
+    tse_clock_gate u_gate_skid1 (
+        .clk_in      (clk_srch),
+        .enable      (skid1_load),
+        .test_enable (scan_en),
+        .clk_out     (skid1_clock)
+    );
+
+    always @(posedge skid0_clock) begin
+        skid0 <= skid0_shift ? skid1 : read_word;
+    end
+
+    always @(posedge skid1_clock) begin
+        skid1 <= read_word;
     end
 
 endmodule

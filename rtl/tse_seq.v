@@ -6,6 +6,7 @@ module tse_seq #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
     input  wire                    clear,
     input  wire                    match_valid,
     input  wire [47:0]             match_ts,
@@ -34,7 +35,6 @@ module tse_seq #(
     reg  [55:0]           cap_tlp;
 
     reg  [3:0]            armed;
-    reg  [47:0]           a_ts [0:3];
 
     wire                  take;
     wire [3:0]            a_hit;
@@ -42,8 +42,9 @@ module tse_seq #(
     wire [11:0]           hits_field;
     wire                  report;
     wire [5:0]            level_after;
+    wire                  capture_clock;
+    wire                  result_clock;
 
-    integer k;
     genvar  r;
 
     // Capture one merged match per cycle
@@ -56,14 +57,19 @@ module tse_seq #(
             cap_valid <= take;
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            cap_ts   <= match_ts;
-            cap_hits <= match_hits;
-            cap_lane <= match_lane;
-            cap_len  <= match_len;
-            cap_tlp  <= match_tlp;
-        end
+    tse_clock_gate u_gate_capture (
+        .clk_in      (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .clk_out     (capture_clock)
+    );
+
+    always @(posedge capture_clock) begin
+        cap_ts   <= match_ts;
+        cap_hits <= match_hits;
+        cap_lane <= match_lane;
+        cap_len  <= match_len;
+        cap_tlp  <= match_tlp;
     end
 
     // Rules
@@ -72,12 +78,26 @@ module tse_seq #(
         for (r = 0; r < 4; r = r + 1) begin : g_rule
             wire        b_hit;
             wire [47:0] gap;
+            wire        a_clock;
+            reg  [47:0] a_ts;
 
             assign a_hit[r]    = |(cap_hits & rule_a_sel[r*PREDICATES +: PREDICATES]);
             assign b_hit       = |(cap_hits & rule_b_sel[r*PREDICATES +: PREDICATES]);
-            assign gap         = cap_ts - a_ts[r];
+            assign gap         = cap_ts - a_ts;
             assign complete[r] = cap_valid && armed[r] && b_hit
                                  && (gap <= {16'd0, rule_window[r*32 +: 32]});
+
+            // Store the timestamp of A
+            tse_clock_gate u_gate_a_ts (
+                .clk_in      (clk),
+                .enable      (cap_valid && a_hit[r]),
+                .test_enable (scan_en),
+                .clk_out     (a_clock)
+            );
+
+            always @(posedge a_clock) begin
+                a_ts <= cap_ts;
+            end
         end
     endgenerate
 
@@ -88,13 +108,6 @@ module tse_seq #(
             armed <= 4'd0;
         else if (cap_valid)
             armed <= a_hit | (armed & ~complete);
-    end
-
-    always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (cap_valid && a_hit[k])
-                a_ts[k] <= cap_ts;
-        end
     end
 
     // Result register
@@ -117,9 +130,15 @@ module tse_seq #(
             result_valid <= cap_valid && report;
     end
 
-    always @(posedge clk) begin
-        if (cap_valid)
-            result_data <= {complete, hits_field, cap_lane, cap_len, cap_ts, cap_tlp};
+    tse_clock_gate u_gate_result (
+        .clk_in      (clk),
+        .enable      (cap_valid),
+        .test_enable (scan_en),
+        .clk_out     (result_clock)
+    );
+
+    always @(posedge result_clock) begin
+        result_data <= {complete, hits_field, cap_lane, cap_len, cap_ts, cap_tlp};
     end
 
     assign busy = cap_valid || result_valid;
