@@ -66,7 +66,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions assertion-faults early equiv check-floorplan signoff-bench mutant-proofs ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes density"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes causes density"
 	@echo "  make views-check views-check-test         hand-off views read back as an integrator reads them"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 	@echo "  make worst-paths                          excerpts of the last sign-off's worst paths for the run records"
@@ -118,7 +118,11 @@ $$(eval $$(call signature,$$($(1)_dir)/5_place_global.sig,$$($(1)_dir)/4_pdn.def
 $$($(1)_dir)/5_place_global.def: $$($(1)_dir)/5_place_global.sig
 	@$(STEP) $(1) 5_place_global $$(call pnr_run,place_global,flow/place.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
 
-$$(eval $$(call signature,$$($(1)_dir)/6_scan_stitch.sig,$$($(1)_dir)/5_place_global.def flow/scan_stitch.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$(eval $$(call signature,$$($(1)_dir)/5_spares.sig,$$($(1)_dir)/5_place_global.def flow/place_spares.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$($(1)_dir)/5_spares.def: $$($(1)_dir)/5_spares.sig
+	@$(STEP) $(1) 5_spares $$(call pnr_run,place_spares,flow/place_spares.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
+
+$$(eval $$(call signature,$$($(1)_dir)/6_scan_stitch.sig,$$($(1)_dir)/5_spares.def flow/scan_stitch.tcl $$($(1)_settings) $(FLOW_COMMON)))
 $$($(1)_dir)/6_scan_stitch.def: $$($(1)_dir)/6_scan_stitch.sig
 	@$(STEP) $(1) 6_scan_stitch $$(call pnr_run,scan_stitch,flow/scan_stitch.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
 
@@ -166,7 +170,7 @@ $$($(1)_dir)/10_route_detail.def: $$($(1)_dir)/10_route_detail.sig
 	@$(STEP) $(1) 10_route_detail $$(call pnr_run,route_detail,flow/route_detail.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
 	@cat $$($(1)_dir)/10_route_detail_timing.rpt
 
-$$(eval $$(call signature,$$($(1)_dir)/11_finish.sig,$$($(1)_dir)/10_route_detail.def $$($(1)_sdc) $$($(1)_corner_views) flow/finish.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
+$$(eval $$(call signature,$$($(1)_dir)/11_finish.sig,$$($(1)_dir)/10_route_detail.def $$($(1)_sdc) $$($(1)_corner_views) flow/finish.tcl flow/spare_list.tcl flow/stages.tcl $$($(1)_settings) $(FLOW_COMMON)))
 $$($(1)_dir)/final.def: $$($(1)_dir)/11_finish.sig
 	@$(STEP) $(1) 11_finish $$(call pnr_run,finish,flow/finish.tcl,$(1),$$($(1)_dir),$$($(1)_sdc))
 
@@ -321,6 +325,7 @@ signoff: handoff
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-paths || status=1; \
 	$(MAKE) reset-paths-test || status=1; \
+	$(MAKE) sizes || status=1; \
 	exit $$status
 
 # Early sign-off of the constraints on each placed level
@@ -463,9 +468,22 @@ sizes: $(foreach level,$(LEVELS),$(SIZE_BUILD)/$(level)/final.def) $(mancos_tse_
 	        --level $$level --glue $$glue --report $(BUILD)/$$level/units.rpt; \
 	    $(STEP) $$level layout_count $(PYTHON) scripts/cell_counts.py layout --lef $$lef \
 	        --synth $(SIZE_BUILD)/$$level/1_synth.v --def $(SIZE_BUILD)/$$level/final.def \
-	        --report $(BUILD)/$$level/layout_cells.rpt \
+	        --report $(BUILD)/$$level/layout_cells.rpt --no-tie-buffers; \
 	    echo "sizes: $$level units at synthesis"; cat $(BUILD)/$$level/units.rpt; \
 	    echo "sizes: $$level cells after layout"; cat $(BUILD)/$$level/layout_cells.rpt; \
+	done
+
+# Causes of the cells that layout adds: tie nets, hold repair by endpoint
+# class, fanout trees, antenna cells and registers with a shared enable
+.PHONY: causes
+causes: $(foreach level,$(LEVELS),$(SIZE_BUILD)/$(level)/final.def) $(mancos_tse_size_box_views)
+	@for level in $(LEVELS); do \
+	    lef="$(tse_lane_size_lef)"; top=; \
+	    if [ $$level = mancos_tse ]; then lef="$(mancos_tse_size_lef)"; top=--top; fi; \
+	    $(STEP) $$level layout_causes $(PYTHON) scripts/layout_causes.py --lef $$lef $$top \
+	        --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	        --synth $(SIZE_BUILD)/$$level/1_synth.v --def $(SIZE_BUILD)/$$level/final.def \
+	        --report $(BUILD)/$$level/causes.rpt; \
 	done
 
 sizes-test:

@@ -18,6 +18,11 @@ write_def $build/final.def
 write_verilog -remove_cells [concat $filler_cells $decap_cells] $build/final.v
 puts "finish: wrote $build/final.def and $build/final.v"
 
+# List the spare cells for later metal-only changes
+source flow/spare_list.tcl
+write_spare_list $build/final_spares.rpt
+puts "finish: wrote $build/final_spares.rpt"
+
 # List the views that the layout stream reads
 write_layout_list $build/final_layouts.txt
 puts "finish: wrote $build/final_layouts.txt"

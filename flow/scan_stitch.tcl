@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $build/5_place_global.odb
+read_db $build/5_spares.odb
 read_libs slow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -72,6 +72,40 @@ set timing_driven 1
 set signal_layers Metal2-Metal5
 set clock_layers  Metal3-Metal5
 
+# Spare cells
+# After global placement each tie cell drives at most tie_pin_limit pins
+# that lie within tie_span um of each other (half the perimeter of their
+# box). Then spare_groups groups of spare cells are placed among the
+# logic: a sample grid of spare_grid um, at least spare_margin um clear
+# of the macros and the region edges, is weighed by the cell area at
+# each point and divided evenly. A group holds the masters below with
+# their counts, in rows of spare_row_width um. Its gates keep every
+# input tied low and their outputs open. Its flops take D low, RESET_B
+# high and the clock net of the nearest registers that spare_clock
+# reaches without a gate, and join that clock's scan chains.
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set tie_pin_limit 8
+set tie_span 100.0
+set spare_groups 12
+set spare_grid 20.0
+set spare_margin 30.0
+set spare_row_width 40.0
+set spare_cells {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1   4
+    sg13g2_nor2_1    4
+    sg13g2_inv_1     2
+    sg13g2_buf_1     2
+    sg13g2_mux2_1    2
+    sg13g2_a21oi_1   1
+    sg13g2_xor2_1    1
+}
+set spare_clock clk_srch
+
+# No group is anchored to a unit in the lane.
+set spare_anchors {}
+set spare_anchor_distance 0.0
+
 # Scan
 # The lane has no synchronizer, so any flop may end a chain.
 set scan_chains 4
