@@ -44,6 +44,42 @@ proc clock_root {net} {
     return [$net getName]
 }
 
+# Name the clock gate nearest a flop on its clock path, or the root
+# In shift mode every gate is open, but each gate's branch reaches its
+# flops at its own time, so a link between branches needs hold cells.
+proc clock_branch {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return root
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(lgcp|slgcp)_} $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+            return root
+        }
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "NULL"} {
+            return root
+        }
+        set net $input
+    }
+    return root
+}
+
 # Order flops along rows of the layout, every other row right to left
 proc serpentine {flops band} {
     set keyed {}
@@ -106,13 +142,34 @@ for {set given [llength $roots]} {$given < $scan_chains} {incr given} {
     dict incr shares $best
 }
 
-# Cut each root's flops into chains of equal length along the serpentine
+# Keep each clock gate's flops together along the chains
+# The flops of one branch follow each other along their own serpentine,
+# largest branch first, so that a chain crosses between branches only a
+# few times rather than at every other link.
+proc branch_order {flops} {
+    set branches {}
+    foreach inst $flops {
+        dict lappend branches [clock_branch [[$inst findITerm CLK] getNet]] $inst
+    }
+    set larger [list apply {{branches a b} {
+        expr {[llength [dict get $branches $b]] - [llength [dict get $branches $a]]}
+    }} $branches]
+    set names [lsort -command $larger [dict keys $branches]]
+    set ordered {}
+    foreach name $names {
+        lappend ordered {*}[serpentine [dict get $branches $name] [expr {20 * $::dbu}]]
+    }
+    puts [format "scan stitch: %d flops on %d clock branches" [llength $flops] [dict size $branches]]
+    return $ordered
+}
+
+# Cut each root's flops into chains of equal length along the branches
 # A chain never ends on a flop that scan_tail_avoid names, such as the
 # first stage of a synchronizer.
 set chains {}
 foreach root $roots {
     set share [dict get $shares $root]
-    set ordered [serpentine [dict get $domains $root] [expr {20 * $dbu}]]
+    set ordered [branch_order [dict get $domains $root]]
     set length [expr {int(ceil(double([llength $ordered]) / $share))}]
     for {set i 0} {$i < $share} {incr i} {
         set flops [lrange $ordered [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
