@@ -113,6 +113,91 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 # Repair timing on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Align the blocks' registers with the level's own
+# The tree is balanced on estimated wires. On the global routes the
+# level's long branches reach its registers later than the short ones
+# reach the blocks' clock pins, 0.4 ns at the slow corner in a trial,
+# and the hold repair then paid for that on every block output. A block
+# register clocks at its pin's arrival plus the insertion that the
+# block's timing view gives. While the blocks' registers of a clock lead
+# the level's own by more than block_align_tolerance, every block pin of
+# that clock gets the cell of block_align_cells that brings them
+# closest, beside the pin.
+proc view_insertion {lib pin} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "route global: $lib has no pin $pin"
+    }
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> values]} {
+            error "route global: $lib gives no $kind for $pin"
+        }
+        lappend times [lindex [split $values ,] $::block_align_slew_index]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $pin]}
+    if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "route global: no rising arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc block_lead {clock pins insertion} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [slow_arrival $pin] + $insertion}]
+    }
+    return [expr {[mean_clock_arrival $clock slow] - $sum / [llength $pins]}]
+}
+
+foreach {pin_name clock} $block_align_clocks {
+    set block_view [dict get $block_libs slow]
+    set insertion [view_insertion $block_view $pin_name]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm $pin_name] ne "NULL"} {
+            lappend pins [$inst getName]/$pin_name
+        }
+    }
+    set lead [block_lead $clock $pins $insertion]
+    puts [format "route global: the blocks' %s registers lead the level's by %.3f ns" $pin_name $lead]
+    for {set round 0} {$lead > $block_align_tolerance && $round < 4} {incr round} {
+        set best_cell {}
+        set best [expr {abs($lead)}]
+        foreach cell $block_align_cells {
+            set trial {}
+            foreach pin $pins {
+                lappend trial [delay_block_pin $pin $cell [string map {/ _} $pin]_trial_$cell]
+            }
+            estimate_parasitics -global_routing
+            set after [expr {abs([block_lead $clock $pins $insertion])}]
+            remove_buffers {*}$trial
+            estimate_parasitics -global_routing
+            if {$after < $best} {
+                set best $after
+                set best_cell $cell
+            }
+        }
+        if {$best_cell eq ""} {
+            break
+        }
+        foreach pin $pins {
+            set_dont_touch [delay_block_pin $pin $best_cell [string map {/ _} $pin]_align_$round]
+        }
+        estimate_parasitics -global_routing
+        set lead [block_lead $clock $pins $insertion]
+        puts [format "route global: %s pins delayed by %s, the blocks' registers now lead by %.3f ns" $pin_name $best_cell $lead]
+    }
+}
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -303,3 +303,11 @@ proc place_decaps_clear_of_metal1 {margin} {
     }
     puts "decaps: $placed placed after routing, $removed left out beside Metal1 wires"
 }
+
+# Put a buffer of one cell ahead of a block's clock pin, beside the pin
+proc delay_block_pin {pin cell name} {
+    set box [[[ord::get_db_block] findITerm $pin] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $::macro_halo}]]]
+}

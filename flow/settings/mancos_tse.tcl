@@ -163,6 +163,15 @@ set tree_alignment {pclk clk_srch u_clkrst.u_mux_pclk.u_cell}
 set alignment_tolerance 0.10
 set alignment_limit 40
 
+# Blocks' registers against the level's own on the global routes
+# Each lane pin names the top clock that reaches it. The insertion is
+# read from the lane's slow view at an input slew of 0.174 ns, the
+# fifth point of its table, near the slew at the lanes' clock pins.
+set block_align_clocks {clk_srch clk_srch clk_fill clk_fill}
+set block_align_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set block_align_tolerance 0.05
+set block_align_slew_index 4
+
 # Antennas
 # Blocks whose edges get antenna cells at this level
 set antenna_blocks {tse_lane}

@@ -140,6 +140,10 @@ set block_clock_pins {}
 set block_pin_spread 0.0
 set block_pin_cells {}
 
+# Blocks' registers against the level's own on the global routes
+# The lane holds no blocks.
+set block_align_clocks {}
+
 # Antennas
 # Blocks whose edges get antenna cells at this level, and the level's
 # outputs that feed the next lane directly at the top
