@@ -66,7 +66,7 @@ help:
 	@echo "  make handoff                              GDS, views, netlists, constraints and assertion results"
 	@echo "Checks:"
 	@echo "  make lint bench assertions assertion-faults early equiv check-floorplan signoff-bench mutant-proofs ci tools-check"
-	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes causes density"
+	@echo "  make gatesim flat-timing clock-tree utilization current-density latency crosstalk sizes causes power-groups density"
 	@echo "  make views-check views-check-test         hand-off views read back as an integrator reads them"
 	@echo "  make signoff                              both levels to GDS, whole sign-off of each, then the checks above"
 	@echo "  make worst-paths                          excerpts of the last sign-off's worst paths for the run records"
@@ -326,6 +326,7 @@ signoff: handoff
 	$(MAKE) reset-paths || status=1; \
 	$(MAKE) reset-paths-test || status=1; \
 	$(MAKE) sizes || status=1; \
+	$(MAKE) power-groups || status=1; \
 	exit $$status
 
 # Early sign-off of the constraints on each placed level
@@ -372,7 +373,7 @@ ci:
 	@scripts/ci.sh lint bench assertions assertions-test assertion-faults signoff-bench \
 	    -- mutant-proofs \
 	    -- tse_lane-place mancos_tse-place equiv early check-floorplan gatesim measure-test \
-	    current-density-test crosstalk-test sizes-test density-test
+	    current-density-test crosstalk-test sizes-test density-test power-groups-test
 
 .PHONY: clean
 clean:
@@ -485,6 +486,25 @@ causes: $(foreach level,$(LEVELS),$(SIZE_BUILD)/$(level)/final.def) $(mancos_tse
 	        --synth $(SIZE_BUILD)/$$level/1_synth.v --def $(SIZE_BUILD)/$$level/final.def \
 	        --report $(BUILD)/$$level/causes.rpt; \
 	done
+
+# Power on the workload by group and by unit, from each level's whole
+# sign-off run; the top counts each lane at its own run's power
+.PHONY: power-groups power-groups-test
+power-groups:
+	@$(STEP) tse_lane power_groups $(PYTHON) scripts/power_groups.py --level tse_lane \
+	    --instances build/signoff/tse_lane/power/instances.tsv --figures build/signoff/tse_lane/report.json \
+	    --lef $(SIZE_LEF) --def $(BUILD)/tse_lane/final.def --report $(BUILD)/tse_lane/power_groups.rpt
+	@$(STEP) mancos_tse power_groups $(PYTHON) scripts/power_groups.py --level mancos_tse \
+	    --instances build/signoff/mancos_tse/power/instances.tsv --figures build/signoff/mancos_tse/report.json \
+	    --lef $(SIZE_LEF) $(BUILD)/tse_lane/views/tse_lane.lef \
+	    --block lanes tse_lane build/signoff/tse_lane/report.json \
+	    --def $(BUILD)/mancos_tse/final.def --report $(BUILD)/mancos_tse/power_groups.rpt
+	@cat $(BUILD)/tse_lane/power_groups.rpt $(BUILD)/mancos_tse/power_groups.rpt
+
+power-groups-test:
+	@$(STEP) tse_lane power_groups_test $(PYTHON) scripts/power_groups_test.py $(BUILD)/tse_lane/power_groups_test \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	@grep -h "^PASS\|^FAIL\|_test: " $(BUILD)/tse_lane/power_groups_test.log
 
 sizes-test:
 	@$(STEP) tse_lane cell_counts_test $(PYTHON) scripts/cell_counts_test.py $(BUILD)/tse_lane/cell_counts_test $(SIZE_LEF)
