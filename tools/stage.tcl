@@ -25,8 +25,9 @@ proc tool_options {command} {
 # its timing counting switching neighbours by the level's repair_coupling
 # and the hold margin for that, and keeps the level's fill_share of the
 # period in hand for the metal fill that follows, and aims the level's
-# coupled_setup_margin over the target. At coupled_repair_effort high it
-# also takes its extra rounds and a round for any gain. For the crosstalk
+# coupled_setup_margin over the target, in at most coupled_repair_rounds
+# rounds. At coupled_repair_effort high it also takes its extra rounds
+# and a round for any gain. For the crosstalk
 # estimate its timing counts them by the factor in COUPLING (1 leaves them
 # out, 2 is its full model).
 proc tool_hook {point} {
@@ -39,7 +40,7 @@ proc tool_hook {point} {
             if {$::coupled_repair_effort eq "high"} {
                 set effort {-more_rounds -all_gains}
             }
-            repair_routed_timing {*}$effort -setup_margin $::coupled_setup_margin \
+            repair_routed_timing {*}$effort -rounds $::coupled_repair_rounds -setup_margin $::coupled_setup_margin \
                 -hold_margin $::coupled_hold_margin -fill_share $::fill_share \
                 -extract_args [list -ext_model_file $::rcx_rules] \
                 -design_args [list -cap_margin $::design_margin -slew_margin $::design_margin]
