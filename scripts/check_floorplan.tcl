@@ -84,6 +84,16 @@ if {[info exists target(die_aspect)]} {
         [format "die width over height %.3f, target %.2f" $aspect $target(die_aspect)]
 }
 
+# Die area against the goal of the level's sign-off configuration
+set channel [open signoff/$level.toml]
+set config [read $channel]
+close $channel
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $config -> die_goal]} {
+    error "check: signoff/$level.toml has no goal on die_area_um2"
+}
+set die_area [expr {$die_w * $die_h}]
+result [expr {$die_area <= $die_goal}] outline [format "die area %.0f um2, goal %.0f um2" $die_area $die_goal]
+
 # Utilization
 # Standard cells, clock and repair buffers included, over the core less
 # the macros. Fill and decap cells do not count.

@@ -7,7 +7,7 @@ set bad_def $work/broken.def
 
 # Plant the faults
 # A copy of the placed layout gets a turned macro, a pin moved to the west
-# edge and a scan flop cut from its chain.
+# edge, a die 10 um wider and a scan flop cut from its chain.
 set damage [open $work/break.tcl w]
 puts $damage [string map [list @LEVEL@ $level @GOOD@ $good_def @BAD@ $bad_def] {
 source flow/settings/kit.tcl
@@ -36,6 +36,11 @@ place_pin -pin_name $port -layer [lindex $side_layers 0] \
     -location [list 0 [expr {[$die yMax] / 2000.0}]] -force_to_die_boundary
 puts "broke: moved $port to the west edge"
 
+set box [$block getDieArea]
+lassign [list [$box xMin] [$box yMin] [expr {[$box xMax] + 20000}] [$box yMax]] x0 y0 x1 y1
+$block setDieArea [odb::new_Rect $x0 $y0 $x1 $y1]
+puts "broke: widened the die by 10 um"
+
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         [$inst findITerm SCD] disconnect
@@ -60,6 +65,7 @@ set passes 0
 set failures 0
 foreach {name pattern} {
     exit_status  {}
+    die_area     {FAIL outline: die area}
     macros       {FAIL macros:}
     pins         {FAIL pins:}
     scan         {FAIL scan: chain}

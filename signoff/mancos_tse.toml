@@ -78,3 +78,19 @@ reason = "registers are 32-bit words, so the byte address bits are ignored; an a
 # over them, so the kit's density rules are judged on the top's layout.
 [decks]
 density = true
+
+# Goals of release 1.3, derived in the design plan under "Outline of
+# release 1.3": the top's own standard cells, spare cells included, the
+# power of the engine on the workload (release 1.2's at most), and the
+# outline of four lanes, three channels and the fill column at 2.5:1
+[[goal]]
+figure = "cell_area_um2"
+max = 395000
+
+[[goal]]
+figure = "power_mw"
+max = 163.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 9145977

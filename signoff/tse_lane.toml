@@ -132,3 +132,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after placement"
+
+# Goals of release 1.3, derived in the design plan under "Outline of
+# release 1.3": the placed standard cells, spare cells included, and the
+# outline from the routed area of its trial at 56% and 1:1.4
+[[goal]]
+figure = "cell_area_um2"
+max = 690000
+
+[[goal]]
+figure = "die_area_um2"
+max = 1824608
