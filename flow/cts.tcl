@@ -23,6 +23,28 @@ foreach port $reset_ports {
     set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $reset_port_buffer \
         -buffer_name ${port}_buffer -net_name ${port}_buffered]
 }
+
+# Make delay cells of the port buffers that hold needs
+# A port of port_delay_cells whose paths need hold delay at this level
+# or the next gets the named delay cell as its buffer, which then does
+# the work of hold cells that repair would add behind it.
+set swapped 0
+foreach {pattern cell} $port_delay_cells {
+    set master [[ord::get_db] findMaster $cell]
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        }
+    }
+}
+puts "cts: $swapped port buffers made delay cells"
 join_regions
 detailed_placement
 

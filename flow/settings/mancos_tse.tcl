@@ -138,6 +138,12 @@ set port_buffers {-inputs -outputs}
 set reset_ports {rst_n presetn}
 set reset_port_buffer sg13g2_buf_4
 
+# Delay cells as port buffers
+# The fill data inputs carry a hold budget of 0 ns from the fill clock's
+# mean arrival, which took a buffer and 1.7 hold cells a bit in a
+# trial. A delay cell as their port buffer does the same work.
+set port_delay_cells {fill_data* sg13g2_dlygate4sd3_1}
+
 # Clock tree
 # The clk_srch root mux and the three gates behind it stand beside the
 # clk_srch pin, and the pclk root mux beside the pclk pin. The lanes'

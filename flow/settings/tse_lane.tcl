@@ -125,6 +125,13 @@ set port_buffers {-outputs}
 set reset_ports {}
 set reset_port_buffer sg13g2_buf_4
 
+# Delay cells as port buffers
+# The match outputs feed the top's merge registers directly, where the
+# repair after routing, which takes every neighbour of a lane pin as
+# switching, padded each bit with hold cells in all four copies (697
+# cells in a trial). A delay cell as their port buffer pays that once.
+set port_delay_cells {match_* sg13g2_dlygate4sd3_1}
+
 # Clock tree
 # clk_fill has a tenth of clk_srch's registers, so its tree is short. It
 # is delayed at its port to meet clk_srch, because the top drives both
