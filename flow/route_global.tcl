@@ -11,9 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Antenna cells at the blocks' edges
 # The kit's strict antenna deck counts only a diode that the low layers
-# join, and a block's view cannot show where its wires climb. Each block
-# input that the top drives, and each top cell input that a block drives,
-# gets an antenna cell beside it before routing. A net between two
+# join. For a block whose view gives no antenna figures, each block
+# input that the level drives, and each cell input of the level that the
+# block drives, gets an antenna cell beside it before routing; the
+# blocks that antenna_blocks names are such blocks. A net between two
 # blocks gets none, because the lane row is kept free of cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

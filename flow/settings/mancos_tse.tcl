@@ -179,8 +179,12 @@ set block_align_tolerance 0.05
 set block_align_slew_index 4
 
 # Antennas
-# Blocks whose edges get antenna cells at this level
-set antenna_blocks {tse_lane}
+# The lane's abstract gives each pin its gate and diffusion areas and
+# the ratios that its own wires reach, so the router's antenna repair
+# after global routing sees the nets across the lanes' edges and cures
+# them by its layer choice first. No block gets antenna cells at its
+# edges ahead of routing: release 1.1 put 1,220 there, 6,641 um2.
+set antenna_blocks {}
 set antenna_outputs {}
 
 # Repair on the routed layout with switching neighbours counted
