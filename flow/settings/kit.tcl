@@ -36,10 +36,12 @@ set tracks {
 
 # Cells that placement and repair leave alone
 # Besides the flow platform's own list, the scan flops come only from
-# the scan swap.
+# the scan swap. Repair may still size a scan flop up to sdfrbpq_2: a
+# lane trial missed setup by 6 ps behind a gated sdfrbpq_1 that took
+# 1.01 ns to drive its load.
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-    sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_antennanp
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_1 sg13g2_sdfbbp_* sg13g2_antennanp
 }
 
 # Scan twins of the flops that synthesis uses

@@ -199,6 +199,7 @@ set repair_coupling 2
 set coupled_hold_margin 0.08
 set coupled_setup_margin 0.15
 set coupled_repair_effort high
+set coupled_repair_rounds 3
 
 # Modes that the repair after routing times beside func
 # In shift mode pclk's registers and the search clocks' share scan_clk,
