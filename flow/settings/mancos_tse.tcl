@@ -11,8 +11,8 @@ set block_libs [list \
 
 # Floorplan
 # Core and die outline in um
-set core_width  4835.52
-set core_height 1931.58
+set core_width  4772.16
+set core_height 1905.12
 set core_margin {3.78 3.78 4.80 4.80}
 
 # Fill column

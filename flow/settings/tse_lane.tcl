@@ -7,8 +7,8 @@ set block_libs {}
 
 # Floorplan
 # Core and die outline in um
-set core_width  1150.08
-set core_height 1610.28
+set core_width  1134.24
+set core_height 1587.60
 set core_margin {3.78 3.78 4.80 4.80}
 
 # SRAM column at the south-west corner of the core, from the bottom up.
