@@ -9,13 +9,16 @@ read_tree_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Antenna cells at the blocks' edges
+# Antenna cells at the blocks' inputs
 # The kit's strict antenna deck counts only a diode that the low layers
-# join. For a block whose view gives no antenna figures, each block
-# input that the level drives, and each cell input of the level that the
-# block drives, gets an antenna cell beside it before routing; the
-# blocks that antenna_blocks names are such blocks. A net between two
-# blocks gets none, because the lane row is kept free of cells.
+# join. A block input of antenna_blocks whose net spans more than
+# antenna_pin_span um (half the perimeter of its pins' box) gets an
+# antenna cell beside the pin before routing: the lanes' abstract gives
+# each input a small gate area, and sign-off's check found the long
+# configuration and scan nets across the strip over the ratio where the
+# router's repair alone served (7 nets in a trial). Shorter nets and the
+# block outputs, whose drivers' diffusion the abstract gives, are left to
+# the router's repair after global routing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
@@ -31,36 +34,37 @@ proc add_antenna_cell {net x y} {
     incr ::antenna_count
 }
 
+# Half the perimeter of the box of a net's pins, in um
+proc net_span {net} {
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+        [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    return [expr {($x1 - $x0 + $y1 - $y0) / double($::dbu)}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $antenna_blocks} {
         continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
-        set top_inputs {}
-        set top_driven [expr {[llength [$net getBTerms]] > 0}]
+        set level_driven [expr {[llength [$net getBTerms]] > 0}]
         foreach other [$net getITerms] {
             if {![[[$other getInst] getMaster] isBlock]} {
-                set top_driven 1
-                if {[$other isInputSignal]} {
-                    lappend top_inputs $other
-                }
+                set level_driven 1
             }
         }
-        if {!$top_driven} {
+        if {!$level_driven || [net_span $net] <= $antenna_pin_span} {
             continue
         }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_antenna_cell $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            foreach load $top_inputs {
-                add_antenna_cell $net {*}[[$load getInst] getLocation]
-            }
-        }
+        set box [$iterm getBBox]
+        add_antenna_cell $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
 }
 # Antenna cells at the level's own outputs
@@ -87,7 +91,7 @@ if {$antenna_count > 0} {
     detailed_placement
     check_placement -verbose
 }
-puts "route global: $antenna_count antenna cells at the blocks' edges"
+puts "route global: $antenna_count antenna cells at the blocks' inputs and the level's outputs"
 
 # Cut the capacity of each layer
 foreach {layer adjustment} $layer_adjustments {

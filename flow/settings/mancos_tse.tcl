@@ -182,9 +182,11 @@ set block_align_slew_index 4
 # The lane's abstract gives each pin its gate and diffusion areas and
 # the ratios that its own wires reach, so the router's antenna repair
 # after global routing sees the nets across the lanes' edges and cures
-# them by its layer choice first. No block gets antenna cells at its
-# edges ahead of routing: release 1.1 put 1,220 there, 6,641 um2.
-set antenna_blocks {}
+# them by its layer choice first. Only the lane inputs on nets of more
+# than 100 um get antenna cells ahead of routing, where release 1.1 put
+# 1,220 beside every lane pin and every top input that a lane drives.
+set antenna_blocks {tse_lane}
+set antenna_pin_span 100.0
 set antenna_outputs {}
 
 # Repair on the routed layout with switching neighbours counted
