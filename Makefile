@@ -226,7 +226,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_route_steps,$(level))))
 
-# Hand-off views of both levels, with the assertion results of the bench
+# Hand-off views and spare-cell lists of both levels, with the assertion
+# results of the bench
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff_files = $(BUILD)/$(1)/final.gds $(call view_files,$(1)) $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc)
@@ -244,6 +245,7 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	    cp $$source/final.v $$dir/$$level.v; \
 	    cp $$source/views/$$level.lef $$source/views/$${level}_*.lib $$source/views/$${level}_*.spef $$dir/; \
 	    cp $(foreach mode,$(MODES),$$source/views/$$level.$(mode).sdc) $$dir/; \
+	    cp $$source/final_spares.rpt $$dir/$${level}_spares.rpt; \
 	    echo "handoff: $$level from $$source in $$dir"; \
 	done
 
