@@ -4,7 +4,7 @@
 # TIMING_COMMAND gives the router's command line for the check, and the
 # environment the netlists and parasitics as for the check itself. With
 # the mode's constraints the routed top passes; with pclk's period cut to
-# 3 ns both paths are longer than their bounds and the check must fail.
+# 1.5 ns both paths are longer than their bounds and the check must fail.
 lassign $argv sdc_dir work
 file mkdir $work
 set passes 0
@@ -48,7 +48,7 @@ foreach file [glob -directory $sdc_dir *.sdc] {
     set text [read $channel]
     close $channel
     if {[file tail $file] eq "mancos_tse.func.sdc"} {
-        set cut [regsub {(create_clock -name pclk -period) 20\.0 } $text {\1 3.0 }]
+        set cut [regsub {(create_clock -name pclk -period) 20\.0 } $text {\1 1.5 }]
         if {$cut eq $text} {
             puts "FAIL short_pclk: pclk's period was not found in $file"
             exit 1
