@@ -454,3 +454,96 @@ period less the stage's 0.350 ns setup), and ``presetn`` reaches ``irq`` through
 pin register's clear in 3.471 ns, against one pclk period, the project's own reading of
 "low while ``presetn`` is low". ``make reset-paths-test`` cuts pclk's period to 3 ns in
 a copy of the constraints, and the check then fails on both paths (run 27).
+
+Release 1.3: a new base
+-----------------------
+
+These rows are faults in the plan of release 1.3 ("Release 1.3" in ``doc/plan.rst``),
+found against run 28's causes, the flow's settings and the locked testbench. Each row gives
+the failing case, the fix now in the plan or the flow, and the cover with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - A spare group's 16 gates and 2 flops have 35 tied pins. With one tie-low and one
+       tie-high cell, one of them drives 18 pins or more, so either the repair buffers the
+       net, against the target of no buffer behind a tie cell, or the electrical check
+       fails on fanout. The sign-off has no figure for tie buffers.
+     - serious
+     - Six tie cells a group (five tie-low, one tie-high), every tie net of the level at
+       most 8 pins within 100 um and do-not-touch, and the count judged by ``make sizes``.
+     - ``make sizes`` on the routed trials, and the sign-off's electrical check at both
+       levels (run 29, run 30).
+   * - B2
+     - A select with 128 loads needs 16 drivers at a fanout of 8: 18 buffers (about
+       130 um2) against 15 more scan flops (about 950 um2) and their tie cells. The select
+       is the alignment loop's own register, so copies would load the one-cycle loop.
+     - serious
+     - The fanout row is recovered only where a net's buffers are not the smallest answer,
+       and the lane's target of 690,000 um2 comes from the rows that remove cells.
+     - The final trial's cell table by cause against release 1.1's (run 29).
+   * - B3
+     - Under ``TSE_RTL_CHECKS`` the locked testbench reads signals inside ``u_cfg_bus`` and
+       each lane's ``u_decoder.position`` and ``u_decoder.scan_valid_b``. An RTL change
+       that renames or splits them keeps reset values and port behaviour, yet the locked
+       testbench no longer compiles and cannot be edited.
+     - serious
+     - The plan lists those signals and keeps their name, width and cycle behaviour.
+     - The locked testbench's RTL runs in CI and the bench sign-off at both levels.
+   * - B4
+     - The plan quoted the repair after routing at 0.10 ns. The flow keeps 0.10 ns after
+       the clock tree and 0.08 ns after routing with switching neighbours (row E2). A
+       designer following the plan would raise 0.08 ns to 0.10 ns and add hold cells
+       against the area targets.
+     - serious
+     - The plan states both margins as built and keeps both.
+     - The settings files against the plan in run 29.
+   * - B5
+     - The locked files now hold release 1.2's testbench and the port budget of ``irq``,
+       which the commits of releases 1.1 and 1.2 do not match, and release 1.1's top has
+       no ``irq``. Neither release can be signed off again from its commit.
+     - minor
+     - A rebuild of an earlier release from its commit reproduces its layouts and views
+       (equal SHA-256 of ``final.def`` and ``final.v`` with its release run), and its
+       sign-off record stays its release run.
+     - One rebuild of release 1.2 from its commit, compared by SHA-256 (run 29).
+
+B1. The spare stage rebuilds every tie net after global placement, so that one tie cell
+drives at most 8 pins within 100 um of each other and stands beside them, and marks the net
+do-not-touch. A spare group takes six tie cells. ``make sizes``, now part of ``make
+signoff``, fails on any buffer behind a tie cell, and its test sees that check fail on a
+layout with such a buffer and pass on one without (run 28). The first and the final trial
+of run 29 had no buffer behind a tie cell at either level and no tie net over 8 pins. The
+router's repair of tie nets notes that about 140 of the lane's tie outputs on SRAM pins hold
+more pins or wire than it would like, and leaves them, as intended. The sign-off's electrical check on both levels
+runs in the release run (run 30).
+
+B2. The decoder's span select trees stay, and the fanout row falls only where the clock
+gates removed the hold selects and their trees ("Fanout buffers" in the plan). In the final
+trial of run 29 the lane's fanout buffers fell from 5,166 to 4,464 (38,834 to 33,038 um2)
+and the top's from 2,369 to 2,091, and the lane placed 675,790 um2 of cells against its goal
+of 690,000 um2.
+
+B3. The plan's section "Function" names the signals. The clock gates of release 1.3 leave
+them as they were, and the decoder's ``position`` keeps its enable. On the new RTL the
+locked testbench passes 12 of 12 runs and the bench sign-off passes at both levels, with
+the same surviving mutants under new numbers. ``make ci`` runs the locked testbench.
+
+B4. The plan's section "Repair margins" gives 0.10 ns after the clock tree and on the global
+routes (``hold_margin`` in ``flow/settings/kit.tcl``) and 0.08 ns after routing with
+switching neighbours (``coupled_hold_margin`` in each level's settings), and says why both
+stay. Run 29 holds the settings against the plan.
+
+B5. ``doc/release.rst`` ("Rebuilding releases 1.1 and 1.2") says how to rebuild each release
+and that its release run stays its sign-off record. A rebuild of commit ``12bbbe4`` from a
+clean clone (``make handoff THREADS=4``) gave ``final.def`` and ``final.v`` with the same
+SHA-256 as run 27 at all three levels (the lane, release 1.1's top and the ECO's top) and
+the same hand-off views. The GDS files differ only in the timestamps of their structures
+(1,752 bytes of the lane's 65 MB stream). Run 29 records it.

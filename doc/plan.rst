@@ -645,8 +645,9 @@ lane and 15,000 for the top, with PREDICATES planned at 8, and the first floorpl
 estimate gave the lane about 0.50 mm2 of cells. No figure was given for a unit, so each
 unit below is compared with its level. With PREDICATES at 6, the bottom of its range, the
 engine measures about 126,000 cells at synthesis and 177,000 placed, 2.2 times the
-estimate, and these figures are the planned size from now on. Counts are of standard
-cells. The 16 SRAMs and the fill and decap cells are left out.
+estimate. Counts are of standard cells. The 16 SRAMs and the fill and decap cells are left
+out. The figures of this section are release 1.1's. Section "Release 1.3" gives the counts
+of the new base.
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +678,8 @@ cells. The 16 SRAMs and the fill and decap cells are left out.
      - 79,000
      - 2.24
 
-The synthesis counts are those of run 14's netlists, which ``make LEVEL-synth`` writes
-again, byte for byte, from the current RTL. The placed counts are from run 14's routed
+The synthesis counts are those of run 14's netlists, which ``make LEVEL-synth`` wrote
+again, byte for byte, from release 1.1's RTL. The placed counts are from run 14's routed
 layouts. ``make sizes SIZE_BUILD=FOLDER`` counts every figure of the tables below from the
 build in FOLDER, except the decoder's register bits, which are read from the RTL.
 
@@ -904,7 +905,8 @@ the slow and fast corners together, mostly on short paths into registers. The la
 ports carry hold budgets, and at the top most port buffers on the fill data inputs became
 delay cells. The top's antenna cells sit at the lanes' pins.
 The lane's placed count matches the 39,157 cells that the utilization check measures in
-run 14.
+run 14. Release 1.3 gives each row a cause and a fix, and its counts stand in "Area at its
+causes" under "Release 1.3".
 
 Departures from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -962,15 +964,16 @@ synthesis, so PREDICATES at 12 would add about 4,700 cells to every lane.
 Floorplan and power
 -------------------
 
-Both levels are sized from an early synthesis of the RTL with PREDICATES = 8, before the
-storage clock gates went in (run 1 in ``runs/``). The numbers below are what
-``flow/settings/tse_lane.tcl`` and ``flow/settings/mancos_tse.tcl`` hold. The lane has since
-shrunk to about 28,700 cells with PREDICATES = 6, so the outline is checked again against
-the routed lane in "Outline at RTL freeze" below.
+Release 1.3's outline is sized from a routed trial of both levels with the area fixes and
+the spare cells in place (run 29 in ``runs/``). The lane's core holds the four SRAMs and
+the routed cell area at 56%, and the top is four lanes in a row with the fill column. The
+numbers below are what ``flow/settings/tse_lane.tcl`` and ``flow/settings/mancos_tse.tcl``
+hold. "Outline of release 1.3" below compares the outline with release 1.1's.
 
 Utilization is standard-cell area, clock and repair buffers included, over the core area
 less the macro area. Fill and decap cells do not count. ``scripts/check_floorplan.tcl``
-measures it on the placed layout.
+measures it on the placed layout, and it also judges the die area against the goal in the
+level's sign-off configuration.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -982,37 +985,34 @@ Lane outline
    * - Quantity
      - Value
      - Unit
-   * - Cells at synthesis (4 of them SRAMs)
-     - 29,985
-     -
-   * - Standard-cell area at synthesis
-     - 539,413
-     - um2
-   * - Scan flops in place of 6,724 flops (14.5 um2 each)
-     - +97,651
-     - um2
-   * - Placement repair, clock tree and timing repair (10%)
-     - +63,706
-     - um2
-   * - Expected final cell area
-     - 700,770
+   * - Routed standard cells of the trial, spare cells included
+     - 674,000
      - um2
    * - Free core at 56%
-     - 1,251,375
+     - 1,203,571
      - um2
    * - Four SRAMs of 784.48 x 191.34 um
      - 600,410
      - um2
-   * - Core area needed
-     - 1,851,785
+   * - Core area wanted
+     - 1,803,981
+     - um2
+   * - Core height, 420 rows of 3.78 um
+     - 1,587.60
+     - um
+   * - Core width, 2,363 sites of 0.48 um
+     - 1,134.24
+     - um
+   * - Core area
+     - 1,800,719
      - um2
 
-At a height of 1.4 times the width, that core is 1,150.1 um wide. The width is rounded to
-whole sites (2,396 of 0.48 um, 1,150.08 um) and the height to whole rows (426 of 3.78 um,
-1,610.28 um), which gives a ratio of 1.400 and 56.0% at the expected final area. A margin
-of 4.80 um on the west and east sides and 3.78 um on the south and north sides makes the
-die 1,159.68 x 1,617.84 um. The first placement of that netlist measured 54.3%
-(679,489 um2), which leaves the clock tree and timing repair about 1.7 points.
+At a height of 1.4 times the width, the wanted core is 1,135.2 x 1,589.2 um. The height is
+rounded down to whole rows and the width set to whole sites at a ratio of 1.4, which gives
+1.3997. The core is 0.2% below the wanted area, so utilization is 56.15% at 674,000 um2 of
+cells and 56.3% at the final trial's 675,790 um2. A margin of 4.80 um on the west and east
+sides and 3.78 um on the south and north sides makes the die 1,143.84 x 1,595.16 um
+(1,824,608 um2).
 
 The four SRAMs form a column on the core's west edge, starting at its south-west corner.
 SRAM 0 (mirrored, MX) and SRAM 2 (R0) face their pin edges across channel A, and SRAM 1
@@ -1045,9 +1045,10 @@ are 9.00 um apart, which the halos close.
      - 4.80, 710.64
      - channel B, below
 
-The column is 898.2 um tall, so the north region above it is about 707 um tall over the
-full width. The strip east of the column is 360.8 um wide, wider than the 240 um that the
-decoder needs, because the 56% target fixes the area and the 1.4 ratio fixes the shape.
+The column is 898.2 um tall, so the north region above it and its halo is about 685 um
+tall over the full width. The strip east of the column is 345.0 um wide, wider than the
+240 um that the decoder needs, because the 56% target fixes the area and the 1.4 ratio
+fixes the shape.
 
 Every macro has a halo of 4.80 um, made of cut rows and a placement blockage. Placement
 blockages with a density limit must not be used in the channels: the detailed placer
@@ -1089,13 +1090,13 @@ The pins of the lane are:
      - Metal4, Metal2 in turn
      - match_*, stat_*
 
-The 516 fill pins on each side lie between 938 and 1,584 um, over the whole north region
-above the SRAM column and its halo, 1.25 um apart, which is three horizontal tracks a pin.
-Each fill_out pin is at exactly the height of the fill_in pin of the same name, so the bus
-crosses the channel to the next lane straight. The span gives the bus 1,538 tracks on each
-of Metal3 and Metal5 at the lane's edge, 2,076 once the router's capacity cuts on those
-layers (half on Metal3, 15% on Metal5) are taken off, so the 516 wires use a quarter of
-them.
+The 516 fill pins on each side lie between 925 and 1,562 um, 18 um clear of the SRAM
+column and its halo, over the rest of the north region. They are 1.24 um apart on average,
+three horizontal tracks for most pins and two for the rest. Each fill_out pin is at exactly
+the height of the fill_in pin of the same name, so the bus crosses the channel to the next
+lane straight. The span of 637 um gives the bus 1,516 tracks on each of Metal3 and Metal5
+at the lane's edge, 2,047 once the router's capacity cuts on those layers (half on Metal3,
+15% on Metal5) are taken off, so the 516 wires use a quarter of them.
 
 Top outline
 ~~~~~~~~~~~
@@ -1122,7 +1123,7 @@ its pin on the die's west edge through its register into lane 0 at the same heig
      - 4.80
      - um
    * - Four lanes
-     - 4 x 1,159.68
+     - 4 x 1,143.84
      - um
    * - Three channels between lanes
      - 3 x 24.00
@@ -1131,17 +1132,18 @@ its pin on the die's west edge through its register into lane 0 at the same heig
      - 4.80
      - um
    * - Die width
-     - 4,845.12
+     - 4,781.76
      - um
-   * - Die height at 2.5:1, rounded to whole rows (511 rows and 7.56 um of margin)
-     - 1,939.14
+   * - Die height at 2.5:1, rounded to whole rows (504 rows and 7.56 um of margin)
+     - 1,912.68
      - um
    * - Strip above the lanes
-     - 313.74
+     - 309.96
      - um
 
-The die is 2.499 times as wide as it is tall. The fill column is sized from the cells that
-sit level with lane 0's 646 um of fill pins, as the first full pass placed them:
+The core is 9,942 sites by 504 rows, and the die (9,145,977 um2) is 2.500 times as wide as
+it is tall. The fill column is sized from the cells that sit level with lane 0's 637 um of
+fill pins, one set for each bit:
 
 .. list-table::
    :header-rows: 1
@@ -1153,29 +1155,31 @@ sit level with lane 0's 646 um of fill pins, as the first full pass placed them:
    * - 516 pin registers (scan flops of 63.50 um2)
      - 32,768
      - um2
-   * - 516 hold delay cells ahead of lane 0's fill inputs
+   * - 516 delay cells as the fill data inputs' port buffers
      - 8,426
      - um2
-   * - 516 antenna cells at lane 0's fill inputs
+   * - Antenna cells at lane 0's fill inputs, at most 516
      - 2,807
      - um2
-   * - Total
+   * - Total, at most
      - 44,001
      - um2
-   * - Width at the top's placement density of 0.60 over 646 um
-     - 113.5
+   * - Width at the top's placement density of 0.60 over 637 um
+     - 115.1
      - um
 
-The width is rounded up to 120.00 um (250 sites). After routing, the column holds
-48,693 um2 of cells, 43,720 um2 of them level with the fill pins, which is 56.1% of that
-part of the column. The credit counters, ready registers and the column's clock and
+The width stays at 120.00 um (250 sites), as in release 1.1, whose 646 um of fill pins
+asked for 113.5 um. Only the fill inputs whose nets span more than 100 um take an
+antenna cell ("Antenna cells" under "Release 1.3"), 215 of them in the final trial. The
+column then holds 47,670 um2 of cells, 42,941 um2 of them level with the fill pins, which is
+56.2% of that part of the column. The credit counters, ready registers and the column's clock and
 scan buffers sit above the fill pins, beside the strip. Across each edge of the column the
-516 bits have the same 2,076 tracks as at the lane's edge, so the bus takes a quarter of
+516 bits have the same 2,047 tracks as at the lane's edge, so the bus takes a quarter of
 them and the column's own wires run in the rest.
 
-The top's own logic (11,210 cells, 270,713 um2 at synthesis, 330,690 um2 with scan) fills
-21.8% of the core less the lanes after routing, so the strip has room for the clock root,
-repair and the routing across it. The lane row, channels included, is kept free of cells:
+The top's own logic (10,414 cells and 263,451 um2 at synthesis, 394,643 um2 routed in the
+final trial) fills about 22% of the core less the lanes, so the strip has room for the
+clock root, repair and the routing across it. The lane row, channels included, is kept free of cells:
 the channels carry only the fill bus from one lane's output registers to the next lane's
 inputs, and repair buffers placed there pulled wires over the lanes. A region holds the
 fill port's cells in the column, from the row of lane 0's lowest fill input to 50 um above
@@ -1189,33 +1193,41 @@ pins and phase_fill are on the west edge just above them, the match port and pha
 on the east edge in the strip, and the APB port, clocks, resets and test pins in the middle
 of the north edge. scan_clk stands between clk_srch and pclk, beside both root muxes.
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit ``8a294cc``. One change followed, at ``157af52``, for a
-gate-level run from a random start state that failed (run 9 in ``runs/``). The routed lane
-of that RTL measured 697,238 um2 of standard cells, clock and repair buffers included
-(run 9). At 56% that cell area needs 1,245,068 um2 of free core, and with the four SRAMs
-(600,410 um2) a core of 1,845,478 um2, which at a height of 1.4 times the width is
-1,148.1 x 1,607.4 um. The core in use, 1,150.08 x 1,610.28 um (1,851,951 um2), is 0.4%
-larger, and the lane measures 55.7%, so the outline stands.
+Each level's sign-off configuration (``signoff/tse_lane.toml``, ``signoff/mancos_tse.toml``)
+bounds its die area by the new outline as a goal. The locked die area goals keep release
+1.1's outline as the ceiling.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 22 14 22 14 12
 
    * - Level
-     - Die (um)
-     - Die area (mm2)
+     - Die, release 1.3 (um)
+     - Goal (um2)
+     - Die, release 1.1 (um)
+     - Area, release 1.1 (um2)
+     - Locked ceiling (um2)
    * - tse_lane
+     - 1,143.84 x 1,595.16
+     - 1,824,608
      - 1,159.68 x 1,617.84
-     - 1.876
+     - 1,876,177
+     - 1,876,200
    * - mancos_tse
+     - 4,781.76 x 1,912.68
+     - 9,145,977
      - 4,845.12 x 1,939.14
-     - 9.395
+     - 9,395,366
+     - 9,395,400
 
-The top is four lanes with channels of 24 um, the fill column of 120 um with its halo and
-the margins, 4,845.12 um wide, and 2.5 times less tall, rounded to whole rows.
+Release 1.1's lane was sized from an early synthesis with PREDICATES = 8 (run 1), which
+expected 700,770 um2 of cells and gave a core of 2,396 sites by 426 rows. The routed lane of
+the frozen RTL then measured 697,238 um2 and 55.7% (run 9), and release 1.1 signed off at
+707,306 um2 and 56.5%. Its top was built from those lanes in the same way as release
+1.3's.
 
 Power
 ~~~~~
@@ -1404,9 +1416,12 @@ Scan chains
 
 Every flop is swapped for its scan twin after the floorplan, with its scan data pin on
 its own output. After global placement the flops are grouped by the clock root that
-reaches them, the chains are divided among the roots by flop count, and each root's
-flops are cut into chains along a serpentine through the layout. No chain crosses clocks,
-so none needs a lockup latch. The divided clocks of the top share clk_srch's root, since
+reaches them, and the chains are divided among the roots by flop count. Each root's flops
+are then ordered by clock branch (the nearest clock gate, or the root), largest branch
+first, each branch along its own serpentine through the layout, and cut into chains. A
+chain therefore crosses between branches only a few times, because in shift mode every
+branch reaches its flops at its own time and a link between branches needs hold cells.
+No chain crosses clocks, so none needs a lockup latch. The divided clocks of the top share clk_srch's root, since
 their gates are held open in shift mode.
 
 .. list-table::
@@ -1425,9 +1440,10 @@ their gates are held open in shift mode.
        chains), and the pclk root mux (one chain)
 
 The placement stage writes each chain's root, length and ends to
-``build/LEVEL/6_scan_chains.rpt``. The chains are of unequal length, 1,967 or 1,968 flops on
-each clk_srch chain of the lane against 519 on its clk_fill chain, and shift time follows
-the longest one. No chain of the top ends on the first stage of a synchronizer.
+``build/LEVEL/6_scan_chains.rpt``. The chains are of unequal length, and shift time follows
+the longest one. In the final trial of release 1.3, spare flops included, the lane's
+clk_srch chains held 1,976, 1,976 and 1,975 flops against 519 on its clk_fill chain, and
+the top's chains 1,358, 1,358, 1,357 and 93. No chain of the top ends on the first stage of a synchronizer.
 
 Lane port budgets
 -----------------
@@ -1673,9 +1689,12 @@ Release 1.3
 Release 1.3 is a new base for both levels. It keeps release 1.2's function exactly, with
 the interrupt in the RTL, recovers the area that layout adds at its causes, derives the
 lane outline again at 56% and the top's from it, and spreads spare cells over both levels
-for later metal-only changes. Flow, clocks, modes, ports, chains, clock tree targets, power
-grid and fill are release 1.2's. ``make signoff`` builds and signs off ``tse_lane`` and
-``mancos_tse`` and runs the project's checks on both.
+for later metal-only changes. Clocks, modes, ports, the number of chains, clock tree
+targets, power grid and fill are release 1.2's. The flow gains a stage for tie cells and
+spare cells, chain order by clock branch, the alignment of the lanes' clocks at the top,
+delay cells as port buffers and antenna cells only on the long nets into the lanes. ``make
+signoff`` builds and signs off ``tse_lane`` and ``mancos_tse`` and runs the project's
+checks on both.
 
 Function
 ~~~~~~~~
@@ -1699,67 +1718,402 @@ the design, so a change must also keep the name, width and cycle behaviour of th
      - ``u_decoder.position``, ``u_decoder.scan_valid_b`` and the lane ports that the
        testbench samples
 
-Area at its causes
-~~~~~~~~~~~~~~~~~~
+RTL clock gates
+~~~~~~~~~~~~~~~
 
-Each row of "Cells that layout adds" gets a cause and a fix, read from release 1.1's
-databases, before any layout run:
+In release 1.1 every register that shares an enable held its value through a select on each
+bit (run 28, "Enabled registers"). In release 1.3 each group of 8 bits or more in the
+decoder, reader, merge and sequence unit sits behind a ``tse_clock_gate`` with ``scan_en``
+as its test enable, as the FIFOs have:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 22 56 22
 
-   * - Cells (lane / top, run 14)
-     - Where to look first
-   * - Buffers behind tie cells (781 / 605), tie cells (828 / 0)
-     - RESET_B of flops without a reset: one tie cell for each group of at most 8 flops,
-       placed beside them, and no buffer tree
-   * - Hold repair (2,784 / 3,914)
-     - the endpoints by class (scan shift chain links, fill boundary, ports, short func
-       paths); chain order and the tree for scan shift, and the lanes' Liberty clock
-       latency in the top's tree for the fill boundary. Delay cells stay only where a
-       budget or margin needs them.
-   * - Fanout, load and slew buffers (5,166 / 2,686)
-     - the nets first. The decoder's selects drive 128 bits from the alignment loop, where
-       a buffer tree (about 130 um2 per select bit) is smaller than copies of the register
-       (about 950 um2), and copies would load the one-cycle loop. This row is recovered
-       only where a net's buffers are not the smallest answer.
-   * - Antenna cells (666 / 1,220)
-     - the top's cells at the lanes' pins: the router's layer choice near the pins before
-       diodes
-   * - Enabled registers with a hold multiplexer per bit
-     - decoder, reader, merge and sequence unit registers that share an enable across 8 or
-       more bits get a clock gate behind the wrapper, with its test enable, as the FIFOs
-       have
+   * - Unit
+     - Registers behind a clock gate
+     - Bits
+   * - ``u_decoder``
+     - window slots with their table rows
+     - 4 x 240
+   * - ``u_decoder``
+     - scan spans and offsets
+     - 268
+   * - ``u_decoder``
+     - record key and timestamp fields
+     - 240
+   * - ``u_reader``
+     - skid registers
+     - 2 x 128
+   * - ``u_merge``
+     - output slot
+     - 118
+   * - ``u_seq``
+     - capture register
+     - 118
+   * - ``u_seq``
+     - rule timestamps
+     - 4 x 48
+   * - ``u_seq``
+     - result word
+     - 128
+
+The decoder's ``position`` and ``last_ts`` keep their enables, because a gate lengthened
+their own loops at synthesis. Groups of fewer than 8 bits and the predicates' registers
+keep their selects. Synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Synthesis figure
+     - Without the gates
+     - With the gates
+   * - Lane cells
+     - 28,596
+     - 24,918
+   * - Lane standard-cell area (um2)
+     - 516,903
+     - 485,442
+   * - Lane worst slack estimate (ns)
+     - -0.850
+     - -0.609
+   * - Top's own standard-cell area (um2)
+     - 274,086
+     - 263,351
+
+On the new RTL the locked testbench passes 12 of 12 runs, the bench sign-off passes at both
+levels, and the mutant proofs pass 4 of 4. The mutant check leaves the same mutants alive
+under new numbers: lane 28, 92, 97 and 104 are now 29, 92, 95 and 101, and top 0, 26 and
+99 are now 0, 26 and 100.
+
+Area at its causes
+~~~~~~~~~~~~~~~~~~
+
+Each row of "Cells that layout adds" was given a cause from release 1.1's databases
+before any layout run (run 28), and a fix that was then tried in placed and routed trials
+of both levels (run 29). ``scripts/cell_counts.py layout`` counts every column below. The
+areas are LEF cell areas in um2. Kept cells count at their placed size, with their scan
+twins, so the rows do not add up to the placed total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Cells / um2
+     - Lane, release 1.1
+     - Lane, release 1.3 trial
+     - Top, release 1.1
+     - Top, release 1.3 trial
+   * - Synthesized netlist
+     - 28,592 / 517,144
+     - 24,914 / 485,628
+     - 11,414 / 272,775
+     - 10,414 / 263,451
+   * - Synthesis cells removed
+     - -2,888 / -23,903
+     - -2,152 / -17,340
+     - -749 / -6,813
+     - -578 / -5,251
+   * - Fanout, load and slew buffers
+     - 5,166 / 38,834
+     - 4,464 / 33,038
+     - 2,369 / 18,325
+     - 2,091 / 16,143
+   * - Scan-enable tree
+     - 1,113 / 7,530
+     - 1,126 / 7,684
+     - 727 / 4,868
+     - 729 / 4,970
+   * - Buffers behind tie cells
+     - 781 / 5,236
+     - 0 / 0
+     - 606 / 4,425
+     - 0 / 0
+   * - Hold repair, delay cells
+     - 1,011 / 15,967
+     - 1,212 / 19,102
+     - 1,354 / 21,655
+     - 1,184 / 18,794
+   * - Hold repair, buffers
+     - 1,773 / 12,998
+     - 1,671 / 12,236
+     - 2,359 / 17,277
+     - 1,277 / 9,513
+   * - Clock buffers
+     - 1,184 / 22,116
+     - 1,091 / 22,722
+     - 732 / 14,882
+     - 758 / 15,580
+   * - Port buffers
+     - 643 / 4,670
+     - 522 / 3,825
+     - 181 / 1,343
+     - 162 / 1,248
+   * - Tie cells
+     - 828 / 6,009
+     - 713 / 5,175
+     - 0 / 0
+     - 466 / 3,382
+   * - Antenna cells
+     - 666 / 3,625
+     - 677 / 3,685
+     - 1,220 / 6,641
+     - 400 / 2,177
+   * - Gates rebuilt by timing repair
+     - 288 / 2,814
+     - 203 / 1,898
+     - 46 / 406
+     - 7 / 73
+   * - Spare cells
+     - 0 / 0
+     - 288 / 3,767
+     - 0 / 0
+     - 288 / 3,767
+   * - Placed cells
+     - 39,157 / 707,306
+     - 34,729 / 675,790
+     - 20,259 / 416,040
+     - 17,198 / 394,643
+
+Release 1.1's column is run 28's count of release 1.1's routed levels (release 1.2's top,
+with the ECO, signed off at 418,263 um2). The release 1.3 columns are the final trials of
+run 29: the lane of trial 8 (commit ``d327c20``) and the top of trial 9 (commit
+``3d366e5``), which changed only the top. The delay cells that serve as port buffers count
+as hold delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Row
+     - Cause in release 1.1
+     - Fix in release 1.3
+   * - Synthesized netlist
+     - a select on every bit of the enabled registers (38,349 um2 in the lane, 10,888 um2
+       at the top)
+     - clock gates ("RTL clock gates")
+   * - Buffers behind tie cells, tie cells
+     - one tie-high cell drove every RESET_B of a flop without a reset through a buffer
+       tree, and the lane had one tie cell for each tied SRAM pin
+     - every tie cell drives at most 8 pins within 100 um, stands beside them and is kept
+       from repair. The spare groups bring tie cells of their own.
+   * - Hold repair
+     - the classes in "Hold repair by class"
+     - chain order, the lanes' clock alignment and delay cells as port buffers
+   * - Fanout, load and slew buffers
+     - enable and select nets of 65 loads or more, and the lane's ``rst_n``
+     - the clock gates remove the hold selects and their trees. The decoder's span select
+       trees stay ("Fanout buffers").
+   * - Antenna cells
+     - at the top, one beside every lane pin and every top input that a lane drives
+     - antenna cells only at the lane inputs on nets of more than 100 um, and the router's
+       antenna repair for the rest ("Antenna cells")
+   * - Port buffers
+     - one for each port
+     - the lane's match outputs take delay cells, which count as hold repair
+   * - Scan-enable tree, clock buffers, rebuilt gates
+     - not analysed
+     - none, not a target of this release
 
 No margin is given away to recover area. The locked limits, the port budgets, the
-uncertainties and the keep-outs stay as they are, and so do both hold margins as built:
-0.10 ns in the repair after the clock tree and 0.08 ns in the repair after routing with
-switching neighbours. The targets, from release 1.2's sign-off (run 27) and with the spare
-cells included, are a lane ``cell_area_um2`` of at most 690,000 (707,306 in release 1.2),
-a top ``cell_area_um2`` of at most 395,000 (418,263) and ``power_mw`` on the workload of at
-most 163.3. They stand as goals in the project's own sign-off configurations, with the die
-areas of the new outline, set from a placed trial before the run that signs off. No buffer
-may stand behind a tie cell at either level. The sign-off has no such figure, so the
-project's cell count (``make sizes``) judges it.
+uncertainties and the keep-outs stay as they are, and so do both hold margins as built
+("Repair margins"). The targets, from release 1.2's sign-off (run 27) and with the spare
+cells included, stand as goals in the project's own sign-off configurations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Goal
+     - Release 1.2
+     - Goal
+     - Final trial
+   * - Lane ``cell_area_um2``
+     - 707,306
+     - 690,000
+     - 675,790
+   * - Top ``cell_area_um2``
+     - 418,263
+     - 395,000
+     - 394,643
+   * - Top ``power_mw`` on the workload
+     - 163.3
+     - 163.3
+     - from run 30
+   * - Lane ``die_area_um2``
+     - 1,876,177
+     - 1,824,608
+     - 1,824,608
+   * - Top ``die_area_um2``
+     - 9,395,366
+     - 9,145,977
+     - 9,145,977
+
+No buffer may stand behind a tie cell at either level. The sign-off has no such figure, so
+the project's cell count (``make sizes``, part of ``make signoff``) judges it and fails on
+any such buffer. Run 30 records the release's own figures.
+
+Hold repair by class
+~~~~~~~~~~~~~~~~~~~~
+
+Run 28 sorted release 1.1's hold cells by the pins beyond them. Each class was treated at
+its cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Class
+     - Release 1.1, lane / top
+     - Cause
+     - Treatment
+   * - Scan shift chain links
+     - 76 / 1,588
+     - links between flops behind different clock gates (776 of the top's 782 links with
+       hold cells)
+     - chains ordered by clock branch ("Scan chains"). A trial top had 27 hold cells on
+       chain links.
+   * - Port inputs
+     - 47 / 561
+     - at the top, the fill data inputs' hold budget of 0 ns from the fill clock's mean
+       arrival
+     - delay cells as port buffers
+   * - Fill boundary
+     - 1,742 / 0
+     - the lane's hold budgets of -0.15 ns on each side of the fill hop, and the margins
+     - none. These delay cells are what the budgets ask for.
+   * - Short functional paths
+     - 919 / 1,564
+     - at the top, the lanes' outputs into the merge's input registers, because on the
+       global routes the lanes' registers led the top's by 0.40 ns at the slow corner
+       (1,267 hold cells in the first trial). Elsewhere, short paths into registers and
+       SRAM inputs.
+     - the lanes' clock pins aligned after global routing, and delay cells as the buffers
+       of the lane's match outputs
+
+Scan links. Stitching used to follow one serpentine over every flop of a clock root. In
+shift mode every clock gate is open, but each gate's branch reaches its flops at its own
+time, so a link between branches needs hold cells. The chains now keep each branch's flops
+together.
+
+Lane clock alignment. The top's tree is balanced on estimated wires. On the global routes
+its long branches reach its registers later than its short ones reach the lanes' clock
+pins, and the merge's input registers paid for that in hold cells. After global
+routing the top now compares, for clk_srch and clk_fill, the mean arrival at the lanes'
+registers (pin arrival plus the insertion of the lane's slow timing view) with its own mean
+arrival at the slow corner. While the lanes lead by more than 0.05 ns
+(``block_align_tolerance``), every lane pin of that clock gets the cell of
+``block_align_cells`` that brings them closest, chosen by trial. In the trial that brought
+this in, the lanes led by 0.118 ns at clk_srch and one ``sg13g2_buf_2`` per lane pin took the
+lead to 0.000 ns, and the merge's hold cells at global routing fell from 1,012 to 405. In
+the final trials the lanes' clk_srch registers trailed by 0.025 ns (trial 8) and led by
+0.030 ns (trial 9), inside the tolerance, so no cell was added.
+
+Delay cells as port buffers. The clock tree stage makes the port buffer of each port that
+``port_delay_cells`` names a ``sg13g2_dlygate4sd3_1``, which then does the work of the hold
+cells that repair would add behind it. The lane names its ``match_*`` outputs, because the
+top's repair after routing takes every neighbour of a lane pin as switching and padded every
+match bit in all four lanes (697 hold cells in a trial). The top names its ``fill_data*``
+inputs, which took a buffer and 1.7 hold cells a bit. With both, a trial top fell from
+399,453 to 391,524 um2.
+
+Lane fill boundary. The hop from one lane's fill outputs to the next lane's inputs closes
+only with a hold budget of -0.15 ns on each side ("Hold budgets"), and the lane meets it with
+delay cells wherever its fill port registers sit early on its own tree. These cells stay,
+and their count follows the budgets and the margins.
+
+Fanout buffers
+~~~~~~~~~~~~~~
+
+The decoder's two span selects each drive 128 bits from the alignment loop. At the fanout
+limit of 8 a select needs 16 drivers, a tree of 18 buffers of about 130 um2 in all. Copies
+of the select register would take 15 more scan flops (about 950 um2) and their tie cells,
+and they would load the one-cycle loop. The buffer tree is the smallest answer, so it
+stays. The second look-up's select is combinational. The row falls only where the clock
+gates took away the hold selects, whose enable nets drove the largest trees after
+``rst_n``: the lane's fanout buffers fell from 38,834 to 33,038 um2.
+
+Antenna cells
+~~~~~~~~~~~~~
+
+The lane's abstract gives every pin its gate and diffusion areas and the antenna ratios
+that the lane's own wires reach, so the top's antenna check and the router's antenna repair
+after global routing see the nets across the lanes' edges. The abstract gives each lane
+input only a small gate area, though, and with no antenna cell ahead of routing the
+sign-off's antenna check found 7 nets over the ratio at lane inputs (up to 354.8 against
+200), all of them configuration and scan nets across the strip, where the router's own
+check had seen none. Each lane input whose net spans more than 100 um (half the perimeter
+of its pins' box, ``antenna_pin_span``) therefore gets an antenna cell beside the pin before
+routing, 400 in the final trial against release 1.1's 1,220. The lane outputs get none,
+because the abstract gives their drivers' diffusion, and the router's repair takes the rest.
+
+The lane keeps its antenna cells beside the ``fill_out`` ports, because the wire across the
+channel to the next lane's ``fill_in`` pins gets no cell at the top, where the lane row is
+kept free of cells.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Repair
+     - Hold margin
+     - Setting
+   * - After the clock tree, and on the global routes
+     - 0.10 ns
+     - ``hold_margin`` in ``flow/settings/kit.tcl``
+   * - After routing, with switching neighbours counted
+     - 0.08 ns
+     - ``coupled_hold_margin`` in ``flow/settings/tse_lane.tcl`` and
+       ``flow/settings/mancos_tse.tcl``
+
+The repair after routing times coupled wires by the router's full model, so its hold slacks
+already hold what switching neighbours take, and 0.08 ns there serves where the flow keeps
+0.10 ns without them. Keep both as they are, because a margin of 0.10 ns after routing
+would count the neighbours twice and add hold cells against the area goals.
+
+The repair after routing aims over the setup target by ``coupled_setup_margin``, because
+the steps after its rounds (the last repair of slew and load, and the metal fill) take
+setup back: 0.13 ns from the lane in run 27, and up to 0.35 ns in the trials of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Setup aim
+     - Rounds
+     - Effort
+   * - Lane
+     - 0.30 ns
+     - up to 8
+     - high, a round for any gain
+   * - Top
+     - 0.15 ns
+     - up to 3
+     - high, a round for any gain
+
+The repair may also size a scan flop up to ``sg13g2_sdfrbpq_2``. A lane trial missed setup
+by 6 ps behind a gated ``sg13g2_sdfrbpq_1`` that took 1.01 ns to drive its load.
 
 Outline
 ~~~~~~~
 
-The lane's core is the four SRAMs (600,410 um2) plus the routed cell area at 56%, at
-1:1.4, in whole sites and rows. At 690,000 um2 of cells that is about 1,144 x 1,602 um, so
-the SRAM column (898.2 um) leaves about 700 um above it for the 646 um of fill pins, and
-the strip east of the column stays wider than the decoder's 240 um. The top follows at
-2.5:1 from four lanes, three channels of 24 um and the fill column. Release 1.1's outline
-stays as the ceiling in the locked die area goals.
+The lane's core is the four SRAMs plus the routed cell area of a trial at 56%, at 1:1.4, in
+whole sites and rows, and the top follows at 2.5:1 from four lanes, three channels of 24 um
+and the fill column. "Lane outline" and "Top outline" give the derivation: a lane die of
+1,143.84 x 1,595.16 um and a top die of 4,781.76 x 1,912.68 um. The SRAM column leaves about
+685 um above its halo, where the fill pins start 18 um up, and the strip east of it is 345
+um wide against the decoder's 240 um. Release 1.1's outline stays as the ceiling in the
+locked die area goals ("Outline of release 1.3").
 
 Spare cells
 ~~~~~~~~~~~
 
-Each level holds twelve groups of spare cells on a grid over its standard-cell area. At the
-top the grid covers the strip and the fill column, and two groups stand within 200 um of
-the APB and configuration registers. The groups are placed after global placement. A group
-holds:
+Each level holds twelve groups of spare cells for later metal-only changes. A group holds:
 
 .. list-table::
    :header-rows: 1
@@ -1767,7 +2121,7 @@ holds:
 
    * - Cell
      - Count
-   * - Scan flop
+   * - Scan flop (``sg13g2_sdfrbpq_1``)
      - 2
    * - nand2, nor2
      - 4 each
@@ -1775,17 +2129,132 @@ holds:
      - 2 each
    * - a21oi, xor2
      - 1 each
-   * - Tie-low and tie-high cells, at most 8 tied pins each
-     - 5 or 6
+   * - Tie-low cells
+     - 5
+   * - Tie-high cell
+     - 1
 
-The 18 cells have 35 tied pins. With one tie-low and one tie-high cell a group, one of them
-would drive 18 pins or more, and either the repair would buffer its net or the fanout check
-would fail. The gates are
-dont_touch, with inputs tied and outputs open, and no repair may buffer their tie nets.
-The flops are left free, because the tree builder stops on a dont_touch flop. Each is
-clocked from its region's clk_srch leaf (pclk near the APB registers), with D tied low and
-RESET_B tied high, and joins the nearest chain of its clock, so scan reaches every flop and
-the tree is built with them. Spare cells count in utilization, cell area and power.
+That is 24 cells a group, and 288 cells and 3,767 um2 a level. The 16 gates and 2 flops
+have 35 tied pins. With one tie-low and one tie-high cell a group, one of them would drive 18
+pins or more, and either the repair would buffer its net or the fanout check would fail, so
+each tie cell of a group drives at most 8 pins.
+
+The spare stage runs after global placement. It first rebuilds every tie net of the level
+so that one tie cell drives at most 8 pins within 100 um of each other, beside them, and
+marks the net do-not-touch. It then weighs a grid of 20 um over the standard-cell area,
+at least 30 um clear of the macros and the region edges, by the cell area at each point,
+and divides it among the groups. At the top two groups are anchored within 200 um of the
+centre of a unit's registers: ``g00`` on pclk beside the APB registers, and ``g01`` on
+clk_srch beside the configuration registers (4 um and 11 um from those centres in the final
+trial).
+
+The gates are dont_touch, with inputs tied low and outputs open. The flops are left free,
+because the tree builder stops on a dont_touch flop. Each takes D low, RESET_B high and the
+clock net of the nearest registers that its clock reaches without a gate (pclk for the
+group beside the APB registers), and joins the nearest chain of its clock, so scan reaches
+every spare flop and the tree is built with them. Spare cells count in utilization, cell
+area and power. The finish stage lists every spare cell with its place and pins in
+``build/LEVEL/final_spares.rpt``.
+
+The router's repair of tie nets reports that about 140 of the lane's tie outputs on SRAM
+pins hold more pins or wire than it would like, and leaves them as they are. That is intended,
+because those nets are do-not-touch.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.py`` (``make power-groups``, part of ``make signoff``) divides a
+level's power on the workload, from its sign-off run with the routed layout, by group and
+by unit. Gates without a unit's name are traced to the unit that they feed, and the totals
+must meet the run's own within 1%. Release 1.2's figures (run 27) are below. Run 30 gives
+release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group (mW)
+     - ``tse_lane``
+     - ``mancos_tse``
+   * - SRAMs, or lanes at the top (4 x 37.649)
+     - 5.915
+     - 150.597
+   * - Clock network
+     - 7.109
+     - 3.675
+   * - Registers
+     - 17.747
+     - 8.299
+   * - Logic
+     - 6.852
+     - 0.679
+   * - Fill and decap cells
+     - 0.026
+     - 0.075
+   * - Total
+     - 37.649
+     - 163.325
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Lane unit
+     - mW
+   * - ``u_decoder``
+     - 8.950
+   * - ``u_bank``, SRAMs included
+     - 5.937
+   * - ``u_fill_writer``
+     - 5.272
+   * - ``u_reader``
+     - 2.938
+   * - ``u_match_fifo``
+     - 1.864
+   * - ``g_predicate``
+     - 0.056
+   * - Lane's own logic, and gates reaching several units
+     - 0.442
+   * - Clock tree
+     - 7.073
+   * - Repair and hold cells
+     - 5.092
+   * - Fill and decap cells
+     - 0.026
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Top unit
+     - mW
+   * - Four lanes
+     - 150.597
+   * - ``u_merge``
+     - 3.189
+   * - ``u_fill_port``
+     - 2.543
+   * - ``u_cfg_bus``
+     - 1.509
+   * - ``u_seq``
+     - 0.628
+   * - ``u_result_fifo``
+     - 0.214
+   * - ``u_apb_regs``
+     - 0.192
+   * - ``u_clkrst``
+     - 0.112
+   * - Gates reaching several units
+     - 0.001
+   * - Clock tree
+     - 3.643
+   * - Repair and hold cells
+     - 0.622
+   * - Fill and decap cells
+     - 0.075
+
+Registers draw 47% of the lane's power and the clock network 19%. The tie cells, antenna
+cells and spare cells draw none.
 
 Release 1.4, later, is a metal-only change on this base that uses the spares, with its own
 sign-off configuration and a ``[frozen]`` table that keeps the base layers.

@@ -1,17 +1,98 @@
 Mancos-TSE releases
 ===================
 
-Release 1.2 is the Mancos-TSE block that a chip team integrates: release 1.1's top
-``mancos_tse``, with its four copies of the lane ``tse_lane``, and the interrupt output
-``irq``, added by a functional ECO on release 1.1's routed top. It is in IHP SG13G2 at
-120 MHz. Release 1.2 is commit ``12bbbe4``, signed off by run 27. Release 1.1 (commit
-``dbdc767``, runs 22 and 23) is kept below as it was released.
+Release 1.3 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
+with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It keeps release
+1.2's function exactly, with the interrupt ``irq`` in the RTL, and is a new base for both
+levels, with the area that layout adds recovered at its causes, a smaller outline and spare
+cells for later metal-only changes. Run 30 records its sign-off. Release 1.2 (commit
+``12bbbe4``, run 27) and release 1.1 (commit ``dbdc767``, runs 22 and 23) are kept below as
+they were released.
 
-Main is on its way to release 1.3, a new base for both levels. It keeps release 1.2's
-function exactly, with the interrupt in the RTL, recovers the area that layout adds at its
-causes, derives the lane outline again at 56% and the top's from it, and adds spare cells
-to both levels (``doc/plan.rst``, section "Release 1.3"). Until it is released, the
-releases below are the ones to integrate.
+Release 1.3
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+The interrupt of release 1.2 is folded into the RTL, the testbench, the cases and the top's
+functional constraints, so both levels are built from one set of sources and the ECO's
+patches, stage and sign-off configuration are gone. ``irq`` has its own port budget in the
+locked top limits (10 ns output on pclk in func, as the APB outputs). The ports, registers
+and cycle behaviour are release 1.2's.
+
+Release 1.1's layout added 37% to the lane's cells and 82% to the top's, mostly fanout,
+hold and tie buffers and antenna cells, and the base had no spare cells. Release 1.3 takes
+each cause in turn (``doc/plan.rst``, section "Release 1.3"):
+
+* Registers that share an enable across 8 bits or more sit behind clock gates in place of
+  a hold select on every bit, which takes the lane from 516,903 to 485,442 um2 at
+  synthesis.
+* Every tie cell drives at most 8 pins beside it, so no buffer stands behind a tie cell.
+* Scan chains keep each clock gate's flops together, so few chain links need hold cells.
+* The top aligns the lanes' clock pins with its own registers after global routing.
+* Delay cells serve as the port buffers of the lane's match outputs and the top's fill data
+  inputs.
+* The top puts antenna cells only at the lane inputs on nets of more than 100 um (400 in
+  the final trial, against 1,220 at every lane pin and every top input that a lane drives),
+  and leaves the rest to the router's repair.
+* The lane's repair after routing aims 0.30 ns over the setup target in up to 8 rounds, and
+  may size a scan flop up to ``sg13g2_sdfrbpq_2``.
+* Each level holds twelve groups of spare cells (288 cells, 3,767 um2), listed with their
+  places and pins in the hand-off's ``LEVEL_spares.rpt``.
+
+The outline is derived again from a routed trial at 56%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Die, release 1.3 (um)
+     - Die, releases 1.1 and 1.2 (um)
+   * - ``tse_lane``
+     - 1,143.84 x 1,595.16
+     - 1,159.68 x 1,617.84
+   * - ``mancos_tse``
+     - 4,781.76 x 1,912.68
+     - 4,845.12 x 1,939.14
+
+The pins keep their edges, layers and order, and their places follow the new outline. The
+lane's fill pins lie between 925 and 1,562 um on its west and east edges.
+
+The sign-off configurations hold the release's goals: a lane cell area of at most 690,000
+um2 and a top cell area of at most 395,000 um2 (release 1.2: 707,306 and 418,263), power on
+the workload of at most 163.3 mW, and the die areas of the new outline. The final trial
+placed 675,790 um2 in the lane and 394,643 um2 in the top (run 29). Run 30 records the
+release's own figures, its power among them.
+
+Contents
+~~~~~~~~
+
+``make handoff`` writes both levels into ``build/handoff/`` with the files listed for
+release 1.1 below and each level's spare-cell list (``LEVEL_spares.rpt``), and
+``assertions.rpt`` with the outcome of each of the 12 bench runs on
+the release's RTL, the interrupt's checks among them. The top's functional constraints
+carry ``irq`` in the APB output group.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's mutant check leaves the same mutants alive as before, under new numbers:
+  lane 29, 92, 95 and 101, and top 0, 26 and 100. Runs 18 and 20 give the proof or the
+  argument and the bench assertion for each.
+* Crosstalk is judged by the router's estimate only. At the top the lanes' timing views are
+  their only view, so every neighbour of a lane pin counts as switching.
+* The sign-off's extraction leaves out the metal fill (run 24), while the flow's extraction,
+  the hand-off SPEF files, the flat timing and the crosstalk estimate count it.
+* The interrupt's black-box bench checks allow the extra pclk cycle that a synchronizer's
+  setup window can add, so a pin one cycle late would pass them. Only an RTL-only check
+  holds the exact edge.
+* The router's repair of tie nets notes that about 140 of the lane's tie outputs on SRAM
+  pins hold more pins or wire than it would like, and leaves them. The nets are
+  do-not-touch on purpose, and no buffer stands behind a tie cell.
+* The lane's hold cells on its fill ports stay, because the hold budgets of the fill hop
+  ask for them.
 
 Rebuilding releases 1.1 and 1.2
 -------------------------------
@@ -43,8 +124,11 @@ folder:
 Every layout stage runs on a thread count of its own, so a rebuild gives the release's
 layouts and views again, and you can compare it with the release run by the SHA-256 of
 each level's ``final.def`` and ``final.v`` (runs 26 and 27 gave equal files at every
-level). The sign-off record of each release stays its release run (run 27 for release
-1.2, runs 22 and 23 for release 1.1). A new sign-off of either commit cannot take its
+level). A later rebuild of ``12bbbe4`` from a clean clone with ``make handoff THREADS=4``
+gave the same SHA-256 at all three levels and the same hand-off views, and its GDS files
+differ from run 27's only in the timestamps of their structures (run 29). The sign-off
+record of each release stays its release run (run 27 for release 1.2, runs 22 and 23 for
+release 1.1). A new sign-off of either commit cannot take its
 place, because the locked files have moved on. They now hold release 1.2's testbench and
 the port budget of ``irq``, which neither release commit matches.
 

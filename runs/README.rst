@@ -262,3 +262,24 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0, decks clean
      - 120 cells added, 222 nets rerouted
+   * - 28
+     - both, causes of the cells that layout adds, read from release 1.1's routed levels as
+       run 27 rebuilt them
+     - counts of the routed databases, no layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 707,306 um2, top 416,040 um2 of cells
+   * - 29
+     - both, trials of release 1.3 (ties, spares, chain order, clock gates, lane clock
+       alignment, delay cells as port buffers, antenna cells, outline); release 1.2 rebuilt
+       from ``12bbbe4``
+     - routed, no sign-off run but the top's antenna check
+     - +0.020 lane, +0.155 top (neighbours counted)
+     - 0
+     - +0.007 lane, +0.076 top (neighbours counted, fast)
+     - none
+     - 0
+     - lane 675,790 um2, top 394,643 um2 of cells
