@@ -131,8 +131,8 @@ Top-level ports (``mancos_tse``)
      - out
      - 1
      - pclk
-     - Interrupt request, active-high level (see `Interrupt`_). North edge, within the
-       span of the APB pins, on their layers. Low while ``presetn`` is low.
+     - Interrupt request, active-high level (see `Interrupt`_). North edge, at the east
+       end of the APB pins, on their layers. Low while ``presetn`` is low.
    * - ``scan_clk``
      - in
      - 1

@@ -599,10 +599,10 @@ through ``rdata`` and ``err`` like every other word, but neither is a configurat
 both may be written while a window runs.
 
 The APB side (``u_apb_regs``, pclk, APB reset) holds the synchronizer ``u_sync_irq`` and the
-pin register ``irq``. The synchronizer is ``tse_sync_clear``, the two-stage synchronizer of
-``rtl/tse_sync.v`` with an asynchronous clear. The pin register drives ``irq`` through an
-output buffer, like every other output, and the pin stands on the north edge within the
-span of the APB pins, on their layers. The interrupt holds 19 flops, 16 of them on
+pin register ``irq``. The synchronizer is ``tse_sync_clear``, the two-stage synchronizer with
+an asynchronous clear in ``rtl/tse_sync_clear.v``. The pin register drives ``irq`` through an
+output buffer, like every other output, and the pin stands on the north edge at the east
+end of the APB pins, on their layers. The interrupt holds 19 flops, 16 of them on
 clk_srch. They are scan flops stitched with the other flops of their clock root, so the
 pin register is on the pclk chain and ``irq`` toggles while the chains shift.
 
