@@ -237,8 +237,7 @@ chip's interrupt controller.
      - North edge, at the east end of the APB pins. In release 1.3 it is on Metal2 at
        x = 2,190.24 um, next to ``apb_pwrite``.
    * - Driver
-     - A pclk register through an output buffer, which in release 1.3 is a delay cell
-       (``sg13g2_dlygate4sd3_1``)
+     - A pclk register, masked by the APB reset in an AND gate, through an output buffer
    * - Budget in func
      - 10 ns output delay and 0 ns minimum from pclk's mean register clock arrival, in the
        APB output group of ``constraints/mancos_tse.func.sdc`` and so in the hand-off

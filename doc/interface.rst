@@ -513,7 +513,8 @@ limit of 8.333 ns that the constraints put on every path between pclk and the se
      - Both registers and the masked level clear at once; ``irq`` falls at the third or
        fourth pclk edge after T, by the fourth at the latest.
    * - ``presetn`` asserted
-     - ``irq`` is low at once (the pin register's reset-to-output time) and stays low while
+     - ``irq`` is low at once (the reset synchronizer's reset-to-output time and the pin's
+       AND with the APB reset) and stays low while
        ``presetn`` is low. The search side keeps both registers.
    * - ``presetn`` released while enabled bits are set
      - ``irq`` returns high at the fifth or sixth pclk edge after ``presetn`` rises (two

@@ -599,10 +599,14 @@ through ``rdata`` and ``err`` like every other word, but neither is a configurat
 both may be written while a window runs.
 
 The APB side (``u_apb_regs``, pclk, APB reset) holds the synchronizer ``u_sync_irq`` and the
-pin register ``irq``. The synchronizer is ``tse_sync_clear``, the two-stage synchronizer with
-an asynchronous clear in ``rtl/tse_sync_clear.v``. The pin register drives ``irq`` through an
-output buffer, like every other output, and the pin stands on the north edge at the east
-end of the APB pins, on their layers. The interrupt holds 19 flops, 16 of them on
+pin register ``irq_pin``. The synchronizer is ``tse_sync_clear``, the two-stage synchronizer
+with an asynchronous clear in ``rtl/tse_sync_clear.v``. The pin register drives ``irq``
+through an AND with the APB reset and an output buffer, and the pin stands on the north
+edge at the east end of the APB pins, on their layers. The AND holds the pin low while the
+APB reset is asserted whatever state the register starts in: the sign-off's gate-level runs
+of the lane start the top's RTL from random states, and in one of them the synchronized
+reset was low from the start, so its clear never fired and ``irq`` stayed high after
+``presetn`` fell (run 30). The interrupt holds 19 flops, 16 of them on
 clk_srch. They are scan flops stitched with the other flops of their clock root, so the
 pin register is on the pclk chain and ``irq`` toggles while the chains shift.
 
@@ -628,8 +632,8 @@ scan_shift every output, ``irq`` among them, has 16 ns and 0 ns from scan_clk's 
 Reset behaviour
 ~~~~~~~~~~~~~~~
 
-``presetn`` clears the synchronizer and the pin register, so ``irq`` is low while
-``presetn`` is low. ``rst_n`` clears both registers and the level. The cleared level may
+``presetn`` clears the synchronizer and the pin register and, through the APB reset,
+masks the pin, so ``irq`` is low while ``presetn`` is low. ``rst_n`` clears both registers and the level. The cleared level may
 reach the first stage inside its setup window, so ``irq`` falls by the fourth pclk edge
 after ``rst_n`` asserts, one pclk cycle later than a level that meets setup. These
 assertion paths end on no clocked check, so the sign-off gives them no slack, and ``make

@@ -23,7 +23,7 @@ module tse_apb_regs #(
     input  wire [31:0] rdata,
     input  wire        err,
     input  wire        irq_level,
-    output reg         irq
+    output wire        irq
 );
 
     localparam [31:0] ID_VALUE    = 32'h4D545345;
@@ -38,6 +38,7 @@ module tse_apb_regs #(
 
     wire        ack_seen;
     wire        irq_seen;
+    reg         irq_pin;
     wire        ready_seen;
     wire        start;
     wire        local_word;
@@ -66,10 +67,15 @@ module tse_apb_regs #(
     // Interrupt pin register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            irq <= 1'b0;
+            irq_pin <= 1'b0;
         else
-            irq <= irq_seen;
+            irq_pin <= irq_seen;
     end
+
+    // Hold the pin low while the APB reset is asserted. The clear alone
+    // leaves irq at the register's start value in a simulation where the
+    // synchronized reset is low from the start and so never falls.
+    assign irq = irq_pin & rst_n;
 
     // Local words
     // An access starts on psel alone, so that one whose setup phase fell inside the

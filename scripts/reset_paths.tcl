@@ -54,7 +54,7 @@ set pclk [one clocks pclk]
 set pclk_period [get_property $pclk period]
 set first_stage [one cells {u_apb_regs.u_sync_irq.stage1*}]
 set first_d [one pins "[get_full_name $first_stage]/D"]
-set pin_register [one cells {u_apb_regs.irq$*}]
+set pin_register [one cells {u_apb_regs.irq_pin$*}]
 puts "$script: pclk period $pclk_period ns, first stage [get_full_name $first_stage],\
     pin register [get_full_name $pin_register]"
 
