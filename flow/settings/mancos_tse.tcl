@@ -76,7 +76,12 @@ set macro_grids {
 }
 
 # Placement
-set place_density 0.60
+# The top's cells fill only a fifth of the strip and the fill column, and
+# at a target density of 0.60 the placer spread them over the whole strip,
+# where long wires took repeaters and hold cells: 401,240 um2 of cells in
+# a trial, against 394,260 at 0.75 and 393,253 at 0.85 with the global
+# routes free of overflow.
+set place_density 0.85
 set timing_driven 1
 set signal_layers Metal2-TopMetal1
 set clock_layers  Metal3-TopMetal1
