@@ -91,10 +91,28 @@ Trials
      - as trial 8
      - 394,643
      - +0.155 / +0.076
+   * - 10
+     - The interrupt pin held low by the APB reset in an AND (commit ``606c072``, run 30)
+     - as trial 8
+     - as trial 8
+     - 401,240
+     - +0.151 / +0.072
+   * - 11
+     - The top placed at a target density of 0.75 in place of 0.60
+     - as trial 8
+     - as trial 8
+     - 394,260
+     - +0.168 / +0.106 (clk_srch only)
+   * - 12
+     - The top placed at 0.85 (commit ``898455a``)
+     - as trial 8
+     - as trial 8
+     - 393,253
+     - +0.125 / +0.073
 
-The final configuration is trial 8's lane and trial 9's top. Against the goals in the
-sign-off configurations, the lane has 14,210 um2 to spare under 690,000 um2 and the top 357
-um2 under 395,000 um2.
+The final configuration is trial 8's lane and trial 12's top. Against the goals in the
+sign-off configurations, the lane has 14,210 um2 to spare under 690,000 um2 and the top
+1,747 um2 under 395,000 um2.
 
 Causes and fixes
 ----------------
@@ -132,6 +150,16 @@ top (up to 354.8 against 200), all configuration and scan nets across the strip,
 router's own check had seen none. Trial 9 puts an antenna cell beside each lane input whose
 net spans more than 100 um, 400 in all, and the sign-off's antenna check passed on it. The
 top grew from 392,569 to 394,643 um2.
+
+Trial 10 carried the AND that holds the interrupt pin low while the APB reset is asserted,
+which run 30 called for. That small change of the top's RTL moved its placement, and the
+repair took 2,580 fanout buffers where trial 9 took 2,062: the top rose to 401,240 um2, over
+its goal. The top's cells fill only a fifth of the strip and the fill column, and at a
+target density of 0.60 the placer spread them over the whole strip, so long wires took
+repeaters and hold cells. Trials 11 and 12 placed the top at 0.75 and 0.85, which gave
+394,260 and 393,253 um2 with no overflow on the global routes. The spread of these trials
+from one small change to the next, 4,000 to 7,000 um2, is larger than the top's margin under
+its goal.
 
 Reports
 -------
