@@ -1181,9 +1181,11 @@ scan buffers sit above the fill pins, beside the strip. Across each edge of the 
 516 bits have the same 2,047 tracks as at the lane's edge, so the bus takes a quarter of
 them and the column's own wires run in the rest.
 
-The top's own logic (10,414 cells and 263,451 um2 at synthesis, 394,643 um2 routed in the
+The top's own logic (10,396 cells and 263,251 um2 at synthesis, 393,253 um2 routed in the
 final trial) fills about 22% of the core less the lanes, so the strip has room for the
-clock root, repair and the routing across it. The lane row, channels included, is kept free of cells:
+clock root, repair and the routing across it. The placer packs it at a target density of
+0.85: at 0.60 it spread the cells over the whole strip, and the long wires took repeaters
+and hold cells, 401,240 um2 against 393,253 um2 at 0.85 (run 29, trials 10 and 12). The lane row, channels included, is kept free of cells:
 the channels carry only the fill bus from one lane's output registers to the next lane's
 inputs, and repair buffers placed there pulled wires over the lanes. A region holds the
 fill port's cells in the column, from the row of lane 0's lowest fill input to 50 um above
@@ -1813,22 +1815,22 @@ twins, so the rows do not add up to the placed total.
      - 28,592 / 517,144
      - 24,914 / 485,628
      - 11,414 / 272,775
-     - 10,414 / 263,451
+     - 10,396 / 263,251
    * - Synthesis cells removed
      - -2,888 / -23,903
      - -2,152 / -17,340
      - -749 / -6,813
-     - -578 / -5,251
+     - -563 / -5,104
    * - Fanout, load and slew buffers
      - 5,166 / 38,834
      - 4,464 / 33,038
      - 2,369 / 18,325
-     - 2,091 / 16,143
+     - 2,102 / 16,696
    * - Scan-enable tree
      - 1,113 / 7,530
      - 1,126 / 7,684
      - 727 / 4,868
-     - 729 / 4,970
+     - 780 / 5,169
    * - Buffers behind tie cells
      - 781 / 5,236
      - 0 / 0
@@ -1838,37 +1840,37 @@ twins, so the rows do not add up to the placed total.
      - 1,011 / 15,967
      - 1,212 / 19,102
      - 1,354 / 21,655
-     - 1,184 / 18,794
+     - 1,139 / 18,022
    * - Hold repair, buffers
      - 1,773 / 12,998
      - 1,671 / 12,236
      - 2,359 / 17,277
-     - 1,277 / 9,513
+     - 1,229 / 9,130
    * - Clock buffers
      - 1,184 / 22,116
      - 1,091 / 22,722
      - 732 / 14,882
-     - 758 / 15,580
+     - 759 / 14,593
    * - Port buffers
      - 643 / 4,670
      - 522 / 3,825
      - 181 / 1,343
-     - 162 / 1,248
+     - 165 / 1,265
    * - Tie cells
      - 828 / 6,009
      - 713 / 5,175
      - 0 / 0
-     - 466 / 3,382
+     - 460 / 3,339
    * - Antenna cells
      - 666 / 3,625
      - 677 / 3,685
      - 1,220 / 6,641
-     - 400 / 2,177
+     - 384 / 2,090
    * - Gates rebuilt by timing repair
      - 288 / 2,814
      - 203 / 1,898
      - 46 / 406
-     - 7 / 73
+     - 0 / 0
    * - Spare cells
      - 0 / 0
      - 288 / 3,767
@@ -1878,12 +1880,12 @@ twins, so the rows do not add up to the placed total.
      - 39,157 / 707,306
      - 34,729 / 675,790
      - 20,259 / 416,040
-     - 17,198 / 394,643
+     - 17,139 / 393,253
 
 Release 1.1's column is run 28's count of release 1.1's routed levels (release 1.2's top,
 with the ECO, signed off at 418,263 um2). The release 1.3 columns are the final trials of
-run 29: the lane of trial 8 (commit ``d327c20``) and the top of trial 9 (commit
-``3d366e5``), which changed only the top. The delay cells that serve as port buffers count
+run 29: the lane of trial 8 (commit ``d327c20``) and the top of trial 12 (commit
+``898455a``), which changed only the top. The delay cells that serve as port buffers count
 as hold delay cells.
 
 .. list-table::
@@ -1940,11 +1942,11 @@ cells included, stand as goals in the project's own sign-off configurations:
    * - Top ``cell_area_um2``
      - 418,263
      - 395,000
-     - 394,643
+     - 393,253
    * - Top ``power_mw`` on the workload
      - 163.3
      - 163.3
-     - from run 30
+     - from the sign-off
    * - Lane ``die_area_um2``
      - 1,876,177
      - 1,824,608

@@ -63,7 +63,7 @@ lane's fill pins lie between 925 and 1,562 um on its west and east edges.
 The sign-off configurations hold the release's goals: a lane cell area of at most 690,000
 um2 and a top cell area of at most 395,000 um2 (release 1.2: 707,306 and 418,263), power on
 the workload of at most 163.3 mW, and the die areas of the new outline. The final trial
-placed 675,790 um2 in the lane and 394,643 um2 in the top (run 29). Run 30 records the
+placed 675,790 um2 in the lane and 393,253 um2 in the top (run 29). Run 30 records the
 release's own figures, its power among them.
 
 Contents
