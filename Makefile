@@ -303,8 +303,12 @@ signoff-bench:
 	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.bench.log; done; \
 	exit $$status
 
-# Whole sign-off from the sources: the lane and the top, one at a time,
-# then the project's own checks on both
+# Whole sign-off from the sources: the lane and then the top, whose
+# sign-off reads the lane's, and beside them the project's own checks that
+# read only the layouts and views. The checks of supply current and power
+# by unit read the sign-off's drop and power analyses, so they come last.
+# The sign-off's output is in build/signoff/signoff.log, printed when it
+# ends.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 SIGNOFF_CONFIGS := tse_lane mancos_tse
@@ -312,22 +316,28 @@ SIGNOFF_CONFIGS := tse_lane mancos_tse
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
+	mkdir -p build/signoff; \
+	( runs=0; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	      signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || runs=1; \
+	  done; \
+	  exit $$runs ) > build/signoff/signoff.log 2>&1 & \
+	runs=$$!; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-test || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	done; \
 	$(MAKE) gatesim GATE_STAGE=final || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) utilization || status=1; \
-	$(MAKE) current-density || status=1; \
 	$(MAKE) crosstalk || status=1; \
 	$(MAKE) density || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-paths || status=1; \
 	$(MAKE) reset-paths-test || status=1; \
 	$(MAKE) sizes || status=1; \
+	wait $$runs || status=1; \
+	cat build/signoff/signoff.log; \
+	$(MAKE) current-density || status=1; \
 	$(MAKE) power-groups || status=1; \
 	exit $$status
 
