@@ -522,8 +522,9 @@ signoff``, fails on any buffer behind a tie cell, and its test sees that check f
 layout with such a buffer and pass on one without (run 28). The first and the final trial
 of run 29 had no buffer behind a tie cell at either level and no tie net over 8 pins. The
 router's repair of tie nets notes that about 140 of the lane's tie outputs on SRAM pins hold
-more pins or wire than it would like, and leaves them, as intended. The sign-off's electrical check on both levels
-runs in the release run (run 30).
+more pins or wire than it would like, and leaves them, as intended. In the release run
+(run 30) the sign-off's electrical check passed at both levels, and ``make sizes`` found no
+buffer behind a tie cell.
 
 B2. The decoder's span select trees stay, and the fanout row falls only where the clock
 gates removed the hold selects and their trees ("Fanout buffers" in the plan). In the final

@@ -1791,7 +1791,7 @@ keep their selects. Synthesis gives:
 On the new RTL the locked testbench passes 12 of 12 runs, the bench sign-off passes at both
 levels, and the mutant proofs pass 4 of 4. The mutant check leaves the same mutants alive
 under new numbers: lane 28, 92, 97 and 104 are now 29, 92, 95 and 101, and top 0, 26 and
-99 are now 0, 26 and 100.
+99 are now 0, 26 and 101 (run 30).
 
 Area at its causes
 ~~~~~~~~~~~~~~~~~~
@@ -2172,95 +2172,140 @@ Power on the workload
 ``scripts/power_groups.py`` (``make power-groups``, part of ``make signoff``) divides a
 level's power on the workload, from its sign-off run with the routed layout, by group and
 by unit. Gates without a unit's name are traced to the unit that they feed, and the totals
-must meet the run's own within 1%. Release 1.2's figures (run 27) are below. Run 30 gives
-release 1.3's.
+must meet the run's own within 1%. Release 1.2's figures come from run 27 and release 1.3's
+from run 30; the top counts each lane at its own run's power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 16 16 16 16
 
    * - Group (mW)
-     - ``tse_lane``
-     - ``mancos_tse``
-   * - SRAMs, or lanes at the top (4 x 37.649)
+     - Lane, 1.2
+     - Lane, 1.3
+     - Top, 1.2
+     - Top, 1.3
+   * - SRAMs, or lanes at the top
+     - 5.915
      - 5.915
      - 150.597
+     - 125.942
    * - Clock network
      - 7.109
+     - 5.466
      - 3.675
+     - 3.734
    * - Registers
      - 17.747
+     - 13.782
      - 8.299
+     - 7.919
    * - Logic
      - 6.852
+     - 6.297
      - 0.679
+     - 0.625
    * - Fill and decap cells
      - 0.026
+     - 0.026
+     - 0.075
      - 0.075
    * - Total
      - 37.649
+     - 31.485
      - 163.325
+     - 138.296
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
-   * - Lane unit
-     - mW
+   * - Lane unit (mW)
+     - Release 1.2
+     - Release 1.3
    * - ``u_decoder``
      - 8.950
+     - 5.716
    * - ``u_bank``, SRAMs included
      - 5.937
+     - 5.934
    * - ``u_fill_writer``
      - 5.272
+     - 5.398
    * - ``u_reader``
      - 2.938
+     - 1.934
    * - ``u_match_fifo``
      - 1.864
+     - 1.845
    * - ``g_predicate``
      - 0.056
+     - 0.054
    * - Lane's own logic, and gates reaching several units
      - 0.442
+     - 0.431
    * - Clock tree
      - 7.073
+     - 5.403
    * - Repair and hold cells
      - 5.092
+     - 4.618
+   * - Ties, antenna and spare cells
+     - 0.000
+     - 0.126
    * - Fill and decap cells
+     - 0.026
      - 0.026
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
-   * - Top unit
-     - mW
+   * - Top unit (mW)
+     - Release 1.2
+     - Release 1.3
    * - Four lanes
      - 150.597
+     - 125.942
    * - ``u_merge``
      - 3.189
+     - 3.194
    * - ``u_fill_port``
      - 2.543
+     - 2.535
    * - ``u_cfg_bus``
      - 1.509
+     - 1.510
    * - ``u_seq``
      - 0.628
+     - 0.127
    * - ``u_result_fifo``
      - 0.214
+     - 0.216
    * - ``u_apb_regs``
      - 0.192
+     - 0.191
    * - ``u_clkrst``
      - 0.112
+     - 0.117
    * - Gates reaching several units
+     - 0.001
      - 0.001
    * - Clock tree
      - 3.643
+     - 3.694
    * - Repair and hold cells
      - 0.622
+     - 0.576
+   * - Ties, antenna and spare cells
+     - 0.000
+     - 0.119
    * - Fill and decap cells
      - 0.075
+     - 0.075
 
-Registers draw 47% of the lane's power and the clock network 19%. The tie cells, antenna
-cells and spare cells draw none.
+Registers draw 44% of release 1.3's lane power and the clock network 17%. The clock gates
+took the lane from 37.649 to 31.485 mW, most of it in the decoder (8.950 to 5.716 mW) and the
+reader (2.938 to 1.934 mW), and the sequence unit from 0.628 to 0.127 mW.
 
 Release 1.4, later, is a metal-only change on this base that uses the spares, with its own
 sign-off configuration and a ``[frozen]`` table that keeps the base layers.

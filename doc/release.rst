@@ -5,7 +5,9 @@ Release 1.3 is the Mancos-TSE block that a chip team integrates: the top ``manco
 with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It keeps release
 1.2's function exactly, with the interrupt ``irq`` in the RTL, and is a new base for both
 levels, with the area that layout adds recovered at its causes, a smaller outline and spare
-cells for later metal-only changes. Run 30 records its sign-off. Release 1.2 (commit
+cells for later metal-only changes. Release 1.3 is commit ``cd89f45``, signed off by run
+30 at both levels with every project check passing; the lane's release run passed and the
+top's is still open. Release 1.2 (commit
 ``12bbbe4``, run 27) and release 1.1 (commit ``dbdc767``, runs 22 and 23) are kept below as
 they were released.
 
@@ -63,8 +65,9 @@ lane's fill pins lie between 925 and 1,562 um on its west and east edges.
 The sign-off configurations hold the release's goals: a lane cell area of at most 690,000
 um2 and a top cell area of at most 395,000 um2 (release 1.2: 707,306 and 418,263), power on
 the workload of at most 163.3 mW, and the die areas of the new outline. The final trial
-placed 675,790 um2 in the lane and 393,253 um2 in the top (run 29). Run 30 records the
-release's own figures, its power among them.
+placed 675,790 um2 in the lane and 393,253 um2 in the top (run 29), and run 30 signed off
+the same layouts with 138.3 mW on the workload at the top (31.5 mW a lane, against 37.6 mW
+in release 1.2).
 
 Contents
 ~~~~~~~~
@@ -79,7 +82,7 @@ Known limits of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The sign-off's mutant check leaves the same mutants alive as before, under new numbers:
-  lane 29, 92, 95 and 101, and top 0, 26 and 100. Runs 18 and 20 give the proof or the
+  lane 29, 92, 95 and 101, and top 0, 26 and 101. Runs 18 and 20 give the proof or the
   argument and the bench assertion for each.
 * Crosstalk is judged by the router's estimate only. At the top the lanes' timing views are
   their only view, so every neighbour of a lane pin counts as switching.

@@ -277,9 +277,19 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
        alignment, delay cells as port buffers, antenna cells, outline); release 1.2 rebuilt
        from ``12bbbe4``
      - routed, no sign-off run but the top's antenna check
-     - +0.020 lane, +0.155 top (neighbours counted)
+     - +0.020 lane, +0.125 top (neighbours counted)
      - 0
-     - +0.007 lane, +0.076 top (neighbours counted, fast)
+     - +0.007 lane, +0.073 top (neighbours counted, fast)
      - none
      - 0
-     - lane 675,790 um2, top 394,643 um2 of cells
+     - lane 675,790 um2, top 393,253 um2 of cells
+   * - 30
+     - both, release 1.3 sign-off from a clean clone of ``cd89f45``, and the lane's release
+       run
+     - sign-off, SIGNOFF PASS at both levels; the top's release run open
+     - +0.495 lane, +1.011 top
+     - 0
+     - +0.393 lane, +0.407 top
+     - none
+     - 0
+     - lane 675,790 um2, top 393,253 um2 of cells, 138.3 mW
