@@ -48,7 +48,9 @@ beside them showed a fault. Each fault was mended before the next clone:
 
 CI of ``3d366e5`` also failed once: the mutant proof ``lane_104`` ran out of its 600 s on a
 machine shared with two sign-off runs. ``c3070b2`` gives it 900 s, and it then decided in
-9 minutes 48 seconds on the same load.
+9 minutes 48 seconds on the same load. CI of ``c3070b2`` passed all 19 steps in 1,032 s
+beside this run, and CI of ``8079a79``, with only documents and the run record changed
+since, passed all 19 in 711 s on an idle machine.
 
 Verdicts
 --------
@@ -68,8 +70,8 @@ the release's figures. The lane's release run on the same build took 28 minutes:
 
 The top's release run (``signoff run signoff/mancos_tse.toml --release -j 6 --out
 build/signoff/top.release``) started at 09:03, once the top's figures were recorded. Its
-sign-off takes over an hour, most of it in the DRC deck, and it had not ended when the run
-record was written, so it stays open.
+sign-off takes over an hour, most of it in the DRC deck, and it was stopped after five
+minutes so that CI had the machine, so it stays open.
 
 Every project check of ``make signoff`` passed:
 
@@ -239,7 +241,7 @@ the stream writer sets at writing. This covers design review row B5.
 Open
 ----
 
-* The top's release run had not ended when this record was written.
+* The top's release run was stopped before it ended and stays to be run.
 * The top has 1,747 um2 under its goal of 395,000 um2, less than the 4,000 to 7,000 um2 by
   which small changes moved it in run 29. A change of the top's RTL or layout must check
   the goal again.
