@@ -150,6 +150,43 @@ def check_format_errors():
     check(decode_lane(0, beats[:1] if len(beats) > 1 else [beats[0][:63] + b"\x11"]).error,
           "record past the last beat")
 
+    # a header in block 127 ends a last segment of 128 beats, and is past the data of 127
+    ts_of = lambda encoder: 100 + encoder.position
+    length_of = lambda: rng.choice([4, 12, 20, 40, 64])
+    encoder = LaneEncoder(0, rng)
+    gen_cases.advance_to(encoder, HEADER_LIMIT, ts_of, lambda: bytes(64), length_of)
+    beats = encoder.finish()
+    trace = decode_lane(0, beats[:127])
+    check(trace.error, "127 beats to (126, 63) without an end marker")
+    check(same_records(trace.records, encoder.records), "127 beats to (126, 63): records differ")
+    check(decode_lane(0, beats[:126]).error, "126 beats of data that ends at (126, 63)")
+    for block, offset in ((127, 1), (127, 40), (128, 1)):
+        encoder = LaneEncoder(0, rng)
+        target = gen_cases.position_of(0, block, offset)
+        gen_cases.advance_to(encoder, target - 64, ts_of, lambda: bytes(64), length_of)
+        encoder.add(ts_of(encoder), 64, bytes(64))
+        encoder.add(ts_of(encoder), 20, bytes(64))
+        trace = decode_lane(0, encoder.finish()[:128])
+        check(not trace.error, f"128 beats with the next header at ({block}, {offset})")
+        check(same_records(trace.records, encoder.records[:-1]),
+              f"128 beats with the next header at ({block}, {offset}): records differ")
+
+    # the truncated case ends lanes 0 and 1 with a reported record at (126, 63) of 127 beats
+    case = gen_cases.case_truncated()
+    window = case.finish()
+    check(window.status >> 6 == 0b0011, f"truncated case: LANE_ERROR 0x{window.status >> 6:x}")
+    for lane, trace in enumerate(window.lanes):
+        check(same_records(trace.records, case.encoders[lane].records),
+              f"truncated lane {lane}: records differ")
+    for lane, (block, offset) in enumerate(((126, 48), (125, 63))):
+        encoder = case.encoders[lane]
+        last = encoder.records[-1]
+        check(len(case.beats[lane]) == 255, f"truncated lane {lane}: {len(case.beats[lane])} beats")
+        check(encoder.headers[-2] == gen_cases.position_of(1, block, offset),
+              f"truncated lane {lane}: last record not at ({block}, {offset})")
+        check(any(match.record.lane == lane and match.record.ts == last.ts
+                  for match in window.merged), f"truncated lane {lane}: last record not reported")
+
 
 def check_rules():
     print("sequence rule examples")

@@ -578,6 +578,43 @@ def case_irq_error(lane):
     return case
 
 
+def end_before_block_127(case, lane, segments, length, ts_of, tlp_of, length_of):
+    """Ends a lane's data at (126, 63) of its last segment, with no end-of-data marker.
+
+    The last record has length bytes. The last segment stops at block 126, so the next
+    header position (127, 1) is never delivered."""
+    encoder = case.encoders[lane]
+    advance_to(encoder, position_of(segments - 1, 127, 1) - length, ts_of, tlp_of, length_of)
+    encoder.add(ts_of(encoder), length, code_tlp(case.rng, 0x12))
+    case.truncate[lane] = lambda encoder, beats: segments * SEGMENT_BLOCKS - 1
+
+
+def case_truncated():
+    case = Case("truncated", 1717, "last segments of 127 beats ending on a record without an end marker")
+    config = traffic_config()
+    config.predicates[TOP] = field_predicate({0: (0x12, 0xFF)})
+    config.pred_enable |= 1 << TOP
+    config.report_mask |= 1 << TOP
+    case.config = config
+    rng = case.rng
+    event_tlp = lambda: code_tlp(rng, 0x12) if rng.random() < 0.05 else tlp_bytes(rng)
+    length_of = lambda: realistic_length(rng)
+    ts_of = lambda encoder: 100 + encoder.position
+
+    # lane 0: a 16-byte record in the final word of block 126 is retired whole, and its
+    # successor lies in block 127
+    end_before_block_127(case, 0, 2, 16, ts_of, event_tlp, length_of)
+
+    # lane 1: a 64-byte record from (125, 63) leaves the loop with its first 16 bytes, so
+    # the loop reaches (127, 1) before the final word arrives
+    end_before_block_127(case, 1, 2, 64, ts_of, event_tlp, length_of)
+
+    # lanes 2 and 3: data that ends with an end-of-data marker
+    fill_lane(case, 2, HEADER_LIMIT + 2500, 100, lambda encoder: length_of(), event_tlp)
+    fill_lane(case, 3, 3800, 100, lambda encoder: length_of(), event_tlp)
+    return case
+
+
 def case_disabled():
     case = Case("disabled", 808, "lane 2 disabled, lane 3 enabled without records")
     config = traffic_config("Cpl_TC", "tag_BE")
@@ -887,6 +924,7 @@ def main():
                 case_drift, case_ties, case_disabled, case_rules_a, case_rules_b, case_latency,
                 case_stamps, case_edges, case_held, case_restart]
     builders += [lambda lane=lane: case_irq_error(lane) for lane in range(LANES)]
+    builders += [case_truncated]
     basic_config = None
     for builder in builders:
         case = builder()

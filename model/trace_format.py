@@ -199,7 +199,8 @@ def decode_segment(lane, blocks, last):
         records.append(Record(lane, ts, kind, len_m1, bytes(tlp)))
         position += length
 
-    return records, False
+    # stop at block 127, a format error where it was not delivered
+    return records, last and len(payload) <= HEADER_LIMIT
 
 
 def decode_lane(lane, beats):

@@ -199,7 +199,16 @@ module tse_decoder (
     wire         complete_1 = loaded_here[back_1 ? next_1[6:4] - 3'd1 : next_1[6:4]];
     wire         header_2_loaded = loaded_here[next_1[6:4]];
     wire         in_block_127 = (position[12:6] == 7'd127) || (position[14:13] != segment);
+    wire         own_block_127 = (position[12:6] == 7'd127) && (position[14:13] == segment);
     wire         data_complete = final_loaded[segment[0]];
+
+    // A header position in block 127 belongs to the next segment only where block 127 was
+    // delivered. Once the segment's final word is in, a header in this segment's block 127
+    // whose word was not loaded lies past the last delivered beat: a format error. Of the
+    // successors that beyond_1 finds, those in block 127 have bit 6 set; one past the
+    // segment lands in block 128 and ends a full segment without an error.
+    wire         missing_127_here = data_complete && own_block_127 && !header_1_loaded;
+    wire         missing_127_next = data_complete && next_1[6] && !header_2_loaded;
 
     // A long record leaves the loop once its first sixteen bytes are in the window and
     // waits in the loop register for its last word, so the window never holds a whole
@@ -235,6 +244,7 @@ module tse_decoder (
                 segment_error = data_complete;
             end else if (in_block_127) begin
                 segment_over = 1'b1;
+                segment_error = missing_127_here;
             end else if (!header_1_loaded) begin
                 segment_over = data_complete;
                 segment_error = data_complete;
@@ -246,6 +256,7 @@ module tse_decoder (
                 segment_error = data_complete;
             end else if (beyond_1) begin
                 segment_over = 1'b1;
+                segment_error = missing_127_next;
             end
         end else if (state == WAIT) begin
             segment_over = start_wrong;

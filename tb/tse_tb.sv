@@ -1597,6 +1597,7 @@ module tse_tb;
   task automatic test_straddle();
     fill_idle_percent = 5;
     run_case("errors");
+    run_case("truncated");
     run_case("straddle");
     run_case("stamps");
     run_case("edges");
