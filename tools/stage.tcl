@@ -27,7 +27,9 @@ proc tool_options {command} {
 # period in hand for the metal fill that follows, and aims the level's
 # coupled_setup_margin over the target, in at most coupled_repair_rounds
 # rounds. At coupled_repair_effort high it also takes its extra rounds
-# and a round for any gain. For the crosstalk
+# and a round for any gain. Its rounds extract every net exactly, since
+# with the others priced quickly the lane's rounds ended 0.05 ns kinder
+# in hold than the full extraction after them (run 31). For the crosstalk
 # estimate its timing counts them by the factor in COUPLING (1 leaves them
 # out, 2 is its full model).
 proc tool_hook {point} {
@@ -42,7 +44,7 @@ proc tool_hook {point} {
             }
             repair_routed_timing {*}$effort -rounds $::coupled_repair_rounds -setup_margin $::coupled_setup_margin \
                 -hold_margin $::coupled_hold_margin -fill_share $::fill_share \
-                -extract_args [list -ext_model_file $::rcx_rules] \
+                -extract_args [list -ext_model_file $::rcx_rules -exact] \
                 -design_args [list -cap_margin $::design_margin -slew_margin $::design_margin]
         }
     }
