@@ -44,10 +44,8 @@ global_connect
 puts "route detail: placed [expr {$decaps - $removed}] decap cells"
 
 # Route
-# The repair after routing works on every mode's scenes.
 set drc_report $build/10_route_detail_drc.rpt
 detailed_route -output_drc $drc_report
-tool_hook after_route
 
 # Repair slew and load on extracted wires
 # Sign-off extracts more capacitance at the slow corner than these wire
@@ -62,6 +60,13 @@ join_regions
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report
+
+# Repair timing on extracted wires
+# The repair works on every mode's scenes. It follows the repair of slew
+# and load, which otherwise sized drivers on hold paths after the rounds
+# had timed them and took 0.11 ns of hold from the lane's SRAM inputs
+# (run 31).
+tool_hook after_route
 
 # Fill the rows and join the supplies
 place_decaps_clear_of_metal1 $decap_wire_space

@@ -223,9 +223,10 @@ set fill_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # Wires of paths within fill_guard ns of setup keep fill fill_spare um
 # away on their own layer and fill_spare_adjacent um on the layers next
-# to it. The top's paths lose less to fill than the lane's, so fewer of
-# them are spared.
-set fill_guard 0.6
+# to it. Fill took 0.73 ns from the path of scan_in[1] to lane 0, which
+# had 0.606 ns before it and so lay just outside a guard of 0.6 ns
+# (run 31), so the guard exceeds the largest loss seen.
+set fill_guard 0.8
 set fill_spare 1.5
 set fill_spare_adjacent 1.5
 

@@ -162,11 +162,11 @@ set antenna_outputs {fill_out_*}
 # loop misses setup by 1.6 ns and the SRAM inputs miss hold (run 11), so
 # the last repair times coupled wires by the router's full model. Its hold
 # slacks then already hold what neighbours take, so 0.08 ns in hand
-# serves where the flow keeps 0.10 without them. The steps that follow,
-# the last repair of slew and load and the metal fill, took 0.13 ns of
-# setup from the lane in run 27 and 0.19 ns from a trial of release 1.3,
-# whose rounds ended at +0.160 ns and its layout at -0.027 ns, so the
-# repair aims 0.30 ns over the target and takes a round for any gain.
+# serves where the flow keeps 0.10 without them. The metal fill that
+# follows took 0.19 ns of setup from a trial of release 1.3, whose rounds
+# ended at +0.160 ns and its layout at -0.027 ns, and 0.27 ns in run 31,
+# so the repair aims 0.30 ns over the target and takes a round for any
+# gain.
 # Another trial ran out of rounds at +0.029 ns and ended at -0.097 ns,
 # so the repair may take eight rounds beside its extra ones.
 set repair_coupling 2
