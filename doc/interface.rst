@@ -228,8 +228,10 @@ Phase ports
 -----------
 
 The divider counter that makes clk_fill and clk_seq is not cleared by any reset. It is set
-by ``phase_sync``: when ``phase_sync`` is high at a clk_srch edge, that edge counts as a
-clk_seq edge and the next clk_seq and clk_fill edges come 4 and 2 cycles later. A strobe that
+by ``phase_sync``: when ``phase_sync`` is high at a clk_srch edge, the counter restarts there
+as after a clk_seq edge, and the next clk_seq and clk_fill edges come 4 and 2 cycles later.
+The edge itself is a clk_fill or clk_seq edge exactly when ``phase_fill`` or ``phase_match``
+was high in the cycle before it. A strobe that
 agrees with the current phase changes nothing. A strobe that disagrees only stretches one
 clk_fill and one clk_seq period, never shortens one. Both engines of the ASIC and their
 neighbours on the same root therefore share one phase, whatever the reset history.
@@ -239,7 +241,9 @@ so that a neighbour or a test can check it. Until the first ``phase_sync`` strob
 undefined; the chip must pulse ``phase_sync`` at least once after power-up, before
 ``rst_n`` is released. A periodic strobe every fourth cycle is the expected use. While ``phase_sync`` is held
 high the counter stays at 0 and clk_fill and clk_seq stop; they resume on the new phase
-after it falls.
+after it falls. Write ``START`` only while ``phase_sync`` is low. During a hold the sequence
+unit and the two counts take the ``START`` only at the next clk_seq edge, so they keep the
+previous window's values while ``STATUS`` already shows the new window.
 
 APB registers
 -------------
@@ -374,9 +378,12 @@ An access ends with ``apb_pslverr`` high, and no effect, when:
   register while ``STATUS.BUSY`` is 1 (configuration is written only while idle, so the
   configuration paths keep single-cycle timing);
 * it needs the search domain while ``rst_n`` holds it in reset, or ``rst_n`` asserts while
-  the access waits. An access that starts in reset waits up to seven pclk cycles for the
-  search domain, which covers the synchronizers, and is served if the search domain has
-  left reset by then. The pclk side then drops the request, and the search domain, once out of
+  the access waits. An access that starts in reset is served if ``rst_n`` rises by the
+  fourth pclk edge after the edge at which the access starts, and ends with PSLVERR if
+  ``rst_n`` rises after the sixth; between the two, either can happen. If ``rst_n`` asserts
+  within the last two pclk cycles before the access would have ended, it may also end
+  normally, and a write's effect is then lost with the reset. After a PSLVERR the pclk side
+  drops the request, and the search domain, once out of
   reset, takes no request until it has seen the request line low, so the access is never
   replayed. A write that the search domain had already done before the reset is lost with
   the rest of its state.
@@ -398,12 +405,18 @@ Register details
 * ``STATUS.BUSY`` reads 1 from the first access after the ``START`` write has completed
   until the window is done. A ``CTRL`` write of 0 while idle does nothing.
 * ``LANE_DONE`` shows the merge's view: a lane disabled in ``LANE_EN`` reads 1, and every
-  bit reads 0 for about 15 cycles after ``START``, until the lanes show the new window.
+  bit reads 0 for 16 cycles after the search side takes the ``START`` write, so at most 16
+  cycles after its ``apb_pready``, until the lanes show the new window.
+* ``DONE`` is set once every result word of the window is in the result FIFO; words may
+  still wait there for the host. When ``DONE`` reads 1, ``LANE_DONE``, ``LANE_ERROR``,
+  ``MATCH_COUNT`` and ``RESULT_COUNT`` hold the window's final values.
 * ``LANE_ERROR`` is cleared by ``START`` and sticky within the window.
 * ``MATCH_COUNT`` counts the matches that the sequence unit has taken.
-* A format error ends the segment where it is found. In a lane's last segment, a header or
-  a record end past the last delivered beat is a format error, so data that ends on a
-  record boundary without an end-of-data marker also reports one.
+* A format error ends the segment where it is found. In a lane's last segment of fewer than
+  128 beats, a header or a record end past the last delivered beat is a format error, so
+  data that ends there on a record boundary without an end-of-data marker also reports one.
+  A last segment of 128 beats needs no marker, and it ends at a header position in block 127
+  or past it without a format error.
 
 Where requests meet
 -------------------

@@ -92,7 +92,8 @@ header follows the previous record by its length. A segment decodes every record
 starts in blocks 0 to 126; such a record may end in block 127. Decoding of a segment stops at
 the first of:
 
-* a header position in block 127 (that record belongs to the next segment);
+* a header position in block 127 or past it, where block 127 was delivered (that record
+  belongs to the next segment);
 * an end-of-data marker;
 * a format error, which sets the lane's sticky ``LANE_ERROR`` bit; the records before it
   stand, the rest of the segment is skipped;
@@ -179,10 +180,10 @@ Divider phase
 ~~~~~~~~~~~~~
 
 The divider is a two-bit counter on clk_srch. It counts up by one each cycle and is set to 0
-at each clk_srch edge at which ``phase_sync`` is high. The clk_seq gate opens for the edge at
-which the counter passes from 3 to 0, and the clk_fill gate for the edges at which it passes
-from 1 to 2 and from 3 to 0. ``phase_fill`` and ``phase_match`` are registers that are high in
-the cycle before those edges.
+at each clk_srch edge at which ``phase_sync`` is high. The clk_seq gate opens for each edge at
+which the counter leaves 3, and the clk_fill gate for each edge at which it leaves 1 or 3,
+also where ``phase_sync`` sets it to 0 at that edge. ``phase_fill`` and ``phase_match`` are
+registers that are high in the cycle before those edges.
 
 No reset clears the counter. A reset of one engine therefore cannot move its phase away from
 the other engine and from the neighbours on the same root, which all follow the same
@@ -439,7 +440,7 @@ Decoding of a segment ends, and the next segment starts, for these reasons:
    * - Case
      - Format error
      - Records of the case
-   * - Header position in block 127
+   * - Header position in block 127 or past it, where block 127 was delivered
      - no
      - none
    * - End-of-data marker
@@ -456,8 +457,8 @@ Decoding of a segment ends, and the next segment starts, for these reasons:
      - the record is not reported
 
 The last case applies only once ``word_final`` has been taken, so in practice to the lane's
-last segment. A lane whose data ends exactly at a record boundary without an end-of-data
-marker therefore reports a format error. After the lane's last segment the decoder passes an
+last segment. A lane whose data ends exactly at a record boundary inside a segment without an
+end-of-data marker therefore reports a format error. After the lane's last segment the decoder passes an
 end mark down the pipeline, and the lane sets ``match_done`` when the mark has reached the
 FIFO and the FIFO is empty.
 
@@ -489,7 +490,7 @@ until a word with the new ``match_tag`` arrives. A lane disabled in ``LANE_EN`` 
 from the start. The merge releases the head (t, i) with the smallest timestamp, ties to the
 lower lane, once every other lane j is done, has a head, or has a watermark w with t < w, or
 t = w and i < j. Since a lane's records come in timestamp order, no later match can then
-precede the released one. It hands the sequence unit at most one match per clk_seq cycle.
+precede the released one.
 
 The merge is three clk_srch stages deep. The input register takes the four lane words
 (edge 6 of the latency count). The order stage registers the six pairwise timestamp
@@ -499,9 +500,9 @@ decision and the one-hot select then start from registers and load the choice re
 the next clk_seq edge (edges 9 to 12). The select takes the released head from the input
 register, one word ahead of the order stage. That is safe because a lane that can be
 released has no pop in flight, so its head cannot have changed (assertion
-``a_head_steady``). A single lane drains at one match per five cycles, since its pop round
-trip is five cycles long; with several lanes the merge still hands over one match per
-clk_seq cycle.
+``a_head_steady``). The merge hands over at most one match per five cycles, with one lane
+backed up or several, because a popped lane stays unknown for the five cycles of its pop
+round trip and no head is released past an unknown lane.
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -528,7 +529,10 @@ together and 8 per lane. The testbench's sustained workload reports
 ``FIGURE scan_bytes_per_kcycle N``: bytes delivered by the fill port and scanned by the four
 lanes, per 1000 clk_srch cycles, counted over whole segments in steady state, with segments
 of 4-byte and 7-byte records among realistic ones. The specification's minimum is 32,000, so
-the lanes must never hold the fill bus back.
+the lanes must never hold the fill bus back. The figure holds with sparse matches (the
+workload case matches 120 of its 22,578 records) and with each lane's timestamps advancing
+with its bytes. Denser matches, or lanes far apart in time, fill the match FIFOs while their
+matches wait for the merge, and slow the scan.
 
 Latency counts clk_srch edges from the edge at which an SRAM samples the read address of the
 last word that holds bytes the decoder needs for a record, to the clk_seq edge at which the
