@@ -4,11 +4,11 @@ Mancos-TSE integration notes
 Mancos-TSE is delivered as one hardened block, ``mancos_tse``, which holds four copies of
 the hardened lane ``tse_lane``. You place it as a black box from its abstract and time it
 from its Liberty views. The ports and registers are specified in ``doc/interface.rst`` and
-the design in ``doc/plan.rst``. Figures here are those of release 1.3, a new base for both
-levels with the interrupt in the RTL and spare cells for metal-only changes
-(``doc/release.rst``). They are read from the release layout, which run 30 in ``runs/``
-builds again from a clean clone and signs off. Figures that only the sign-off gives, such
-as power and IR drop, are in run 30's record.
+the design in ``doc/plan.rst``. Figures here are those of release 1.4, with the interrupt
+in the RTL and spare cells for metal-only changes (``doc/release.rst``). They are read from
+the release layout, which run 31 in ``runs/`` builds again from a clean clone and signs
+off. Figures that only the sign-off gives, such as power and IR drop, are in run 31's
+record.
 
 Hand-off files
 --------------
@@ -51,7 +51,7 @@ abstract and each corner's timing view as you would, compares them with the rout
 netlist, the die and the hand-off constraints, and times the level as a black box. Both
 levels pass it on the release layout's views, with 28 of 28 checks each. The Liberty area
 of the top is the sum of its cells and macros, fill and decap cells included
-(8,704,350 um2 in ``mancos_tse_slow.lib``). That is 95.2% of the outline of
+(8,703,815 um2 in ``mancos_tse_slow.lib``). That is 95.2% of the outline of
 9,145,977 um2, so take the block's area from the LEF. ``apb_penable`` and
 ``apb_paddr[1:0]`` drive nothing inside the block and have no timing arcs. Nor have
 ``scan_en`` and ``test_mode``, which the functional constraints hold at 0.
@@ -146,8 +146,8 @@ Clocks
 clk_srch comes from the chip's clock tree at 120 MHz. The block divides it by 2 and by 4
 for clk_fill and clk_seq, and its own tree takes all three to their registers. The
 insertion delay from the clk_srch pin to the registers is given in the timing views. The
-project's clock tree check measures it flat on the release layout, to the latest register
-or SRAM of each clock:
+project's clock tree check (``make clock-tree``) measures it flat on the release layout, to
+the latest register or SRAM of each clock (run 31):
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +158,13 @@ or SRAM of each clock:
      - clk_fill (ns)
      - clk_seq (ns)
    * - slow
-     - 3.535
-     - 3.045
-     - 3.088
+     - 3.371
+     - 3.070
+     - 3.050
    * - fast
-     - 1.495
-     - 1.314
-     - 1.325
+     - 1.567
+     - 1.321
+     - 1.301
 
 The specification allows 5.1 ns. Balance the trace DRAM controller and the host DMA block,
 which share the clk_srch root, to these figures, because both ports are timed from the
@@ -234,7 +234,7 @@ chip's interrupt controller.
    * - Item
      - Value
    * - Pin
-     - North edge, at the east end of the APB pins. In release 1.3 it is on Metal2 at
+     - North edge, at the east end of the APB pins. In release 1.4 it is on Metal2 at
        x = 2,190.24 um, next to ``apb_pwrite``.
    * - Driver
      - A pclk register, masked by the APB reset in an AND gate, through an output buffer
