@@ -293,3 +293,14 @@ Slacks are setup WNS and TNS and hold WNS of clk_srch at the slow corner, in ns.
      - none
      - 0
      - lane 675,790 um2, top 393,253 um2 of cells, 138.3 mW
+   * - 31
+     - both, release 1.4: the decoder's block-127 mend, exact extraction in the repair
+       rounds, slew and load repair ahead of them, top fill guard 0.8 ns; sign-off from a
+       clean clone of ``4662412``
+     - sign-off and release runs, SIGNOFF PASS at both levels
+     - +0.738 lane, +0.683 top
+     - 0
+     - +0.385 lane, +0.385 top
+     - none
+     - 0
+     - lane 677,842 um2, top 394,715 um2 of cells, 138.1 mW
