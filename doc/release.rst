@@ -1,18 +1,83 @@
 Mancos-TSE releases
 ===================
 
-Release 1.3 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
-with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It keeps release
-1.2's function exactly, with the interrupt ``irq`` in the RTL, and is a new base for both
-levels, with the area that layout adds recovered at its causes, a smaller outline and spare
-cells for later metal-only changes. Release 1.3 is commit ``cd89f45``, signed off by run
-30 at both levels with every project check passing; the lane's release run passed and the
-top's is still open. Release 1.2 (commit
-``12bbbe4``, run 27) and release 1.1 (commit ``dbdc767``, runs 22 and 23) are kept below as
-they were released.
+Release 1.4 is the Mancos-TSE block that a chip team integrates: the top ``mancos_tse``
+with its four copies of the lane ``tse_lane``, in IHP SG13G2 at 120 MHz. It is release 1.3
+with one decoder fault mended and both levels laid out again on release 1.3's outline.
+Release 1.4 is commit ``4662412``, signed off by run 31 at both levels with every project
+check passing, and its release runs passed at both levels. Release 1.3 (commit
+``cd89f45``, run 30), release 1.2 (commit ``12bbbe4``, run 27) and release 1.1 (commit
+``dbdc767``, runs 22 and 23) are kept below as they were released.
+
+Release 1.4
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+A lane whose data ended on a record boundary at (126, 63) of a last segment of 127 beats,
+without an end-of-data marker, reported no format error, although the next header position
+(127, 1) was never delivered. The decoder now sets ``LANE_ERROR`` there, and ``ERROR_IRQ``
+where it is enabled. A last segment of 128 beats ends without an error at a header position
+in block 127 or at (128, 1), as before. The reference model has the same mend, and the
+testbench runs the new case ``truncated`` in its straddle test. Ports, registers and every
+other behaviour are release 1.3's.
+
+Both levels were laid out again from the mended RTL. The repair after routing now extracts
+every net exactly in its rounds and follows the repair of slew and load instead of coming
+before it, and the top keeps metal fill away from the wires of every path within 0.8 ns of
+setup (0.6 ns before). Without these the new layout missed the router's timing with
+switching neighbours by 0.033 ns of hold in the lane and 0.127 ns of setup at the top (run
+31). Outlines, pins, spare cells and goals are release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (run 30)
+     - Release 1.4 (run 31)
+   * - Lane cell area (goal 690,000 um2)
+     - 675,790 um2
+     - 677,842 um2
+   * - Top cell area (goal 395,000 um2)
+     - 393,253 um2
+     - 394,716 um2
+   * - Power on the workload (goal 163.3 mW)
+     - 138.3 mW
+     - 138.1 mW
+   * - Lane sign-off, worst setup / hold
+     - +0.495 / +0.130 ns
+     - +0.738 / +0.120 ns
+   * - Top sign-off, worst setup / hold
+     - +1.011 / +0.136 ns
+     - +0.683 / +0.126 ns
+   * - Flat timing, worst setup / hold
+     - +0.865 / +0.052 ns
+     - +0.788 / +0.037 ns
+   * - Crosstalk estimate in func, lane / top (setup / hold)
+     - +0.020 / +0.007, +0.125 / +0.071 ns
+     - +0.060 / +0.040, +0.137 / +0.074 ns
+
+Contents
+~~~~~~~~
+
+``make handoff`` writes the same files as for release 1.3, from the new layouts.
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top has 284 um2 under its cell area goal of 395,000 um2. A change of the top's RTL or
+  layout must check the goal again.
+* The known limits of release 1.3 below still hold, except its figures of margin and
+  survivors: the sign-off's mutant check leaves lane 29, 92, 95 and 101 and top 0, 26 and
+  101 alive, and run 31 gives the crosstalk margins.
 
 Release 1.3
 -----------
+
+Release 1.3 is commit ``cd89f45``, signed off by run 30 at both levels with every project
+check passing; the lane's release run passed and the top's was not run to its end.
 
 What changed
 ~~~~~~~~~~~~
@@ -97,8 +162,8 @@ Known limits of release 1.3
 * The lane's hold cells on its fill ports stay, because the hold budgets of the fill hop
   ask for them.
 
-Rebuilding releases 1.1 and 1.2
--------------------------------
+Rebuilding earlier releases
+---------------------------
 
 Each release is rebuilt from a clean clone of its release commit with an empty build
 folder:
@@ -111,6 +176,10 @@ folder:
      - Commit
      - Command
      - Hand-off folder
+   * - 1.3
+     - ``cd89f45``
+     - ``make handoff``
+     - ``build/handoff/``
    * - 1.2
      - ``12bbbe4``
      - ``make handoff``
@@ -130,10 +199,10 @@ each level's ``final.def`` and ``final.v`` (runs 26 and 27 gave equal files at e
 level). A later rebuild of ``12bbbe4`` from a clean clone with ``make handoff THREADS=4``
 gave the same SHA-256 at all three levels and the same hand-off views, and its GDS files
 differ from run 27's only in the timestamps of their structures (run 29). The sign-off
-record of each release stays its release run (run 27 for release 1.2, runs 22 and 23 for
-release 1.1). A new sign-off of either commit cannot take its
-place, because the locked files have moved on. They now hold release 1.2's testbench and
-the port budget of ``irq``, which neither release commit matches.
+record of each release stays its release run (run 30 for release 1.3, run 27 for release
+1.2, runs 22 and 23 for release 1.1). A new sign-off of an earlier commit cannot take its
+place, because the locked files have moved on. They now hold the testbench that runs the
+case ``truncated``, which none of those commits has.
 
 Release 1.2
 -----------
