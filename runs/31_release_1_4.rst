@@ -309,6 +309,12 @@ workload at the typical corner.
 Insertion and skew in these tables are the sign-off's own figures, which differ in method
 from the project's clock tree check above.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``8e95eb0`` with an empty ``HOME``, on an idle machine after
+the release runs, passed all 19 steps in 536 s.
+
 Open
 ----
 
