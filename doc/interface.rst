@@ -241,9 +241,10 @@ so that a neighbour or a test can check it. Until the first ``phase_sync`` strob
 undefined; the chip must pulse ``phase_sync`` at least once after power-up, before
 ``rst_n`` is released. A periodic strobe every fourth cycle is the expected use. While ``phase_sync`` is held
 high the counter stays at 0 and clk_fill and clk_seq stop; they resume on the new phase
-after it falls. Write ``START`` only while ``phase_sync`` is low. During a hold the sequence
-unit and the two counts take the ``START`` only at the next clk_seq edge, so they keep the
-previous window's values while ``STATUS`` already shows the new window.
+after it falls. Do not hold ``phase_sync`` high during a ``START`` write, from its setup
+phase to its ``apb_pready``. Strobes may go on. During such a hold the sequence unit and the
+two counts take the ``START`` only at the next clk_seq edge, so they keep the previous
+window's values while ``STATUS`` already shows the new window.
 
 APB registers
 -------------
@@ -381,7 +382,7 @@ An access ends with ``apb_pslverr`` high, and no effect, when:
   the access waits. An access that starts in reset is served if ``rst_n`` rises by the
   fourth pclk edge after the edge at which the access starts, and ends with PSLVERR if
   ``rst_n`` rises after the sixth; between the two, either can happen. If ``rst_n`` asserts
-  within the last two pclk cycles before the access would have ended, it may also end
+  within the last three pclk cycles before the access would have ended, it may also end
   normally, and a write's effect is then lost with the reset. After a PSLVERR the pclk side
   drops the request, and the search domain, once out of
   reset, takes no request until it has seen the request line low, so the access is never
