@@ -42,7 +42,7 @@ switching neighbours by 0.033 ns of hold in the lane and 0.127 ns of setup at th
      - 677,842 um2
    * - Top cell area (goal 395,000 um2)
      - 393,253 um2
-     - 394,716 um2
+     - 394,715 um2
    * - Power on the workload (goal 163.3 mW)
      - 138.3 mW
      - 138.1 mW
